@@ -163,6 +163,22 @@ check-scripts:
 	@if scripts/reg_fanout.tcl $(CASES)/bad.odb; then echo "not caught"; exit 1; fi
 	@echo "Both checks caught their bad case"
 
+# Show that the scan shift simulation fails on a netlist with one flop off its chain. The
+# case and its run have a work folder of their own, apart from the good run's results.
+SCAN_NETLIST ?= $(TOP)/6_final.v
+SCAN_CASE := $(BUILD)/ownchecks/scan_unchained
+.PHONY: check-scan-script
+check-scan-script:
+	@mkdir -p $(SCAN_CASE)
+	@echo "Taking one scan flop of $(SCAN_NETLIST) off its chain"
+	@python3 tests/cases/scan_unchained.py $(SCAN_NETLIST) $(SCAN_CASE)/pt_top.v --name-file $(SCAN_CASE)/flop.txt
+	@echo "scan_shift.sh must fail on $(SCAN_CASE)/pt_top.v with that flop on no chain"
+	@if SCAN_SHIFT_WORK=$(SCAN_CASE)/work scripts/scan_shift.sh pt_top $(SCAN_CASE)/pt_top.v $(TILE)/6_final.v \
+	  2>&1 | tee $(SCAN_CASE)/run.log; then echo "not caught"; exit 1; fi
+	@grep -F "$$(cat $(SCAN_CASE)/flop.txt) (" $(SCAN_CASE)/run.log | grep "is on no chain" > /dev/null \
+	  || { echo "scan_shift.sh failed, but not on $$(cat $(SCAN_CASE)/flop.txt) being on no chain"; exit 1; }
+	@echo "scan_shift.sh caught $$(cat $(SCAN_CASE)/flop.txt) on no chain"
+
 # The tile through placement with its checks, as CI runs them
 ci-flow: check-scripts check-tile
 

@@ -101,15 +101,19 @@ $(TOP)/9_route.odb: $(TOP)/9_route.sum
 	$(call openroad_stage,pt_top,flow/route_pt_top.tcl,8_cts)
 
 # Repair on the extracted routes, and routing of the nets that it touches
-$(TOP)/9_route.spef: $(TOP)/9_route.odb flow/extract_pt_top.tcl
+# The SPEF carries its date, so the repair stage hashes the extraction's inputs, not the SPEF
+$(TOP)/9_extract.sum: $(TOP)/9_route.odb flow/extract_pt_top.tcl $(SESSION) FORCE
+	$(stamp)
+
+$(TOP)/9_route.spef: $(TOP)/9_extract.sum
 	@echo "[pt_top] extraction of 9_route"
 	@LEVEL=pt_top OUT=$(@D) INPUT=9_route $(OPENROAD) flow/extract_pt_top.tcl > $(TOP)/9_route_extract.log 2>&1 \
 	  || { tail -25 $(TOP)/9_route_extract.log; echo "[pt_top] extraction failed"; exit 1; }
 
-$(TOP)/9_eco.sum: $(TOP)/9_route.odb $(TOP)/9_route.spef flow/eco_pt_top.tcl $(BACKEND) $(TOP_STAGE_INPUTS) FORCE
+$(TOP)/9_eco.sum: $(TOP)/9_route.odb $(TOP)/9_extract.sum flow/eco_pt_top.tcl $(BACKEND) $(TOP_STAGE_INPUTS) FORCE
 	$(stamp)
 
-$(TOP)/9_eco.odb: $(TOP)/9_eco.sum
+$(TOP)/9_eco.odb: $(TOP)/9_eco.sum $(TOP)/9_route.spef
 	$(call openroad_stage,pt_top,flow/eco_pt_top.tcl,9_route)
 
 # Fill, then the database, DEF, netlist and SPEF

@@ -15,7 +15,7 @@ for corner in slow fast; do \
   wait; \
   for mode in func scan; do \
     log=$out/${mode}_$corner.log; \
-    grep -v "^Warning 101\|^Warning 361" "$log" | grep "^clock_tree "; \
+    grep "^clock_tree " "$log"; \
     grep -q "^clock_tree $mode $corner: PASS" "$log" && grep -q "^sta exited with 0" "$log" || failed="$failed $mode/$corner"; \
   done; \
 done; \
@@ -137,7 +137,9 @@ foreach line [split $annotation \n] {
   } else {
     fail "unannotated driver $name not found"
   }
-  if {$net eq ""} {
+  # Skip an output that is connected to nothing, such as that of a clock tree dummy
+  # load. OpenSTA gives its net as NULL, and the load queries below warn on that name.
+  if {$net in {"" NULL}} {
     continue
   }
   set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]

@@ -102,7 +102,9 @@ foreach line [split $annotation \n] {
   } else {
     fail "unannotated driver $name not found"
   }
-  if {$net eq ""} {
+  # Skip an output that is connected to nothing, such as that of a clock tree dummy
+  # load. OpenSTA gives its net as NULL, and the load queries below warn on that name.
+  if {$net in {"" NULL}} {
     continue
   }
   set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]

@@ -4,7 +4,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-usage="usage: scripts/scan_shift.sh pt_tile|pt_top NETLIST [TILE_NETLIST] [+seed=N]"
+usage="usage: [SCAN_SHIFT_WORK=DIR] scripts/scan_shift.sh pt_tile|pt_top NETLIST [TILE_NETLIST] [+seed=N]"
 level=${1:-}
 netlist=${2:-}
 shift $(( $# < 2 ? $# : 2 ))
@@ -34,7 +34,7 @@ case "$level" in
   *) echo "$usage" >&2; fail "unknown level '$level'" ;;
 esac
 [ -n "$netlist" ] || { echo "$usage" >&2; fail "no netlist given"; }
-work=build/ownchecks/scan_shift/$level
+work=${SCAN_SHIFT_WORK:-build/ownchecks/scan_shift/$level}
 timeout_seconds=3600
 
 # Check tools, kit and inputs
@@ -62,8 +62,11 @@ for file in "$cell_lib" "$cell_models" "$cell_primitives" "${sram_libs[@]}" "${s
     "${netlists[@]}" "$target" tests/scan_shift_tb.sv scripts/scan_chains.py; do
   [ -r "$file" ] || fail "cannot read $file"
 done
-rm -rf "$work"
-mkdir -p "$work"
+
+# Remove only this script's own files of an earlier run, because the caller can name
+# the work folder
+mkdir -p "$work" || fail "cannot make $work"
+rm -f "$work"/{flatten.ys,flatten.log,flat.json,chains.txt,chains.log,sg13g2_stdcell_qdelay.v,compile.log,sim.vvp,sim.log}
 echo "[$level] netlists: ${netlists[*]}"
 
 # Flatten the netlist for tracing
