@@ -12,12 +12,13 @@ CAP_SCALE_fast := 0.88
 .PHONY: handoff handoff-tile handoff-top check-handoff
 
 # Content stamp over final files that are named in the recipe and not as prerequisites,
-# so that make never walks the stage chain behind them. A missing file stops the hand-off
+# so that make never walks the stage chain behind them. It holds the hashes alone, so
+# that the top of release 1.1 can reuse the tile's views from another build folder. A missing file stops the hand-off
 # here: build it with final-tile or final-top first.
 define final_stamp
 	@mkdir -p $(@D)
 	@for file in $(1); do [ -f $$file ] || { echo "$$file is missing: build the final database first"; exit 1; }; done
-	@sha256sum $(1) $(filter-out FORCE,$^) > $@.new
+	@sha256sum $(1) $(filter-out FORCE,$^) | cut -c1-64 > $@.new
 	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -115,10 +116,20 @@ $(eval $(call handoff_level,pt_top,$(foreach corner,$(VIEWS),$(HANDOFF)/pt_tile/
 handoff-tile: $(HANDOFF)/pt_tile/checks.rpt
 handoff-top: $(HANDOFF)/pt_top/checks.rpt
 
-handoff: handoff-tile handoff-top
+# Release 1.1: the top with the quality cut, on the same tile views
+QC_HANDOFF := $(BUILD)/quality_cut/handoff
+.PHONY: handoff-quality-cut
+handoff-quality-cut: handoff-tile
+	@mkdir -p $(QC_HANDOFF)
+	@ln -sfn ../../handoff/pt_tile $(QC_HANDOFF)/pt_tile
+	@$(MAKE) --no-print-directory handoff-top BUILD=$(BUILD)/quality_cut HANDOFF=$(QC_HANDOFF)
+
+handoff: handoff-tile handoff-top handoff-quality-cut
 	@cd $(HANDOFF) && find pt_tile pt_top -type f \( -name '*.gds' -o -name '*.lef' -o -name '*.lib' -o -name '*.v' \
 	  -o -name '*.spef' -o -name '*.sdc' -o -name '*.insertion' \) -not -path '*/checks/*' | sort
-	@echo "handoff: both levels built and read back"
+	@cd $(QC_HANDOFF) && find pt_top -type f \( -name '*.gds' -o -name '*.lef' -o -name '*.lib' -o -name '*.v' \
+	  -o -name '*.spef' -o -name '*.sdc' -o -name '*.insertion' \) -not -path '*/checks/*' | sed 's|^|quality_cut/|' | sort
+	@echo "handoff: both levels of release 1.0 and the top of release 1.1 built and read back"
 
 # Show that each read-back check fails on a bad copy of one of the tile's views. The
 # timing cases link the good netlist, parasitics and constraints beside the bad view.

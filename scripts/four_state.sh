@@ -4,7 +4,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-usage="usage: scripts/four_state.sh [rtl|netlist] [--skip-reset] [TILE_NETLIST [TOP_NETLIST]]"
+usage="usage: [FOUR_STATE_WORK=DIR] scripts/four_state.sh [rtl|netlist] [--skip-reset] [TILE_NETLIST [TOP_NETLIST]]"
 mode=rtl
 skip_reset=0
 netlists=()
@@ -25,7 +25,7 @@ fi
 tile_netlist=${netlists[0]:-build/pt_tile/1_synth.v}
 top_netlist=${netlists[1]:-build/pt_top/1_synth.v}
 
-work=build/ownchecks/four_state/$mode
+work=${FOUR_STATE_WORK:-build/ownchecks/four_state/$mode}
 timeout_seconds=900
 
 fail() {
