@@ -231,6 +231,8 @@ test-signoff:
 	@signoff run signoff/pt_tile.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci_signoff_pt_tile
 	@signoff run signoff/pt_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci_signoff_pt_top
 	@$(MAKE) --no-print-directory quality-cut-source
+	@echo "Model tests of release 1.1, on the patched copy"
+	@cd $(QC_SOURCE)/model && python3 -m pytest -q -p no:cacheprovider
 	@signoff run signoff/pt_top_quality_cut.toml --only lock,design,bench,coverage,mutants \
 	  --out $(BUILD)/ci_signoff_pt_top_quality_cut
 

@@ -5,6 +5,10 @@ The plan was reviewed against the requirements by working concrete cases
 through it. Every finding below was fixed in the specification or in the
 document *Interface*, and each row names the bench run or flow run that
 covers it. Rows 10 and 11 were added after the review, in the same form.
+Rows 12 to 17 come from the same kind of review of the segment quality cut,
+the change of release 1.1, which is made as an ECO on the routed top
+(*Momentum stage specification*, section Release 1.1). Their runs are those
+of release 1.1, on the patched bench and on the ECO top.
 
 Bench runs are named by their ``test`` plusarg. ``E`` is the number of cycles
 per event and ``L`` the tile latency from ``evt_close`` to the first
@@ -119,3 +123,71 @@ candidate, as defined in *Interface*.
        only closed and accepted events, whose drain ends by edge
        ``C + 22 + L``.
      - top ``test=stop``
+   * - 12
+     - The ECO copies its cones from the synthesized netlist, whose new flops
+       are plain ``sg13g2_dfrbpq_1`` cells without scan pins. Scan
+       replacement cannot run once the grid is built, and stitching picks
+       flops by their scan pins, so the 24 new flops would stay off every
+       chain without any check noticing.
+     - high
+     - The ECO creates the new flops directly as the released scan flop,
+       takes their scan enables from the ``scan_en`` tree within its fanout
+       limit and stitches them into chains of their clock. The scan shift
+       simulation fails on any flop that is on no chain.
+     - ``scripts/scan_shift.sh`` through all 17 chains of the ECO netlist,
+       and ``make check-scan-script`` on that netlist, which takes one flop
+       off its chain and must see the script fail
+   * - 13
+     - The cut ends on write data bit 31 of each alignment buffer, an SRAM
+       input behind a ``sram_pin_buffer`` and not a register. Copying only
+       the cones of the changed registers leaves bit 31 on the port valid, so
+       nothing is ever cut, and only an equivalence check on the macro
+       inputs shows it, after the routed ECO.
+     - high
+     - The three SRAM pins are end points of the ECO, and the new gate goes
+       ahead of each pin buffer.
+     - ``equiv`` and ``rtl`` of the ECO top's sign-off (macro inputs), and
+       the patched top bench's ``test=quality`` on the final netlist
+       (``gatesim``)
+   * - 14
+     - The released ``regmap`` run writes all ones to ``0x000B`` as an
+       unmapped address and expects 0 back. On the patched RTL ``QUAL_MIN``
+       reads ``0x000F0F0F`` and the run fails.
+     - medium
+     - The patch moves ``0x000B`` from the unmapped addresses into the
+       register checks of ``regmap``, so not every released run passes
+       unchanged.
+     - patched top bench ``test=regmap``
+   * - 15
+     - Bits 25 to 28 of the segment ports are unread in release 1.0, so they
+       have no port buffer and no edge diode. The copied cones would drive
+       the new flops straight from the pins, the ``electrical`` check fails
+       on 12 ports, and no antenna rule covers the chip's wire into them.
+     - medium
+     - The ECO gives each of the 12 nets the port buffer and edge diode that
+       the released flow gives every read input, counted in the
+       ``cells_added`` goal. The ECO's list of unread inputs drops those
+       bits.
+     - ``electrical``, ``structure`` and ``antenna`` of the ECO top's
+       sign-off, and ``scripts/antenna_strict.sh`` on its GDS
+   * - 16
+     - Inner threshold 8. Sector 0 gets segment A of quality 3 and then B of
+       quality 12. A is cut, B takes slot 0 and its tracks give inner index
+       0, where counting every segment in arrival order gives 1. A fifth
+       segment behind a cut one would go out as index 3.
+     - medium
+     - Indices count the segments that pass the cut, in arrival order, and
+       the track merger applies the same thresholds (*Integration notes*,
+       section Track merger). Keeping a slot for each cut segment was
+       rejected, because poor segments would then push good ones out as
+       overflow.
+     - patched top bench ``test=quality``, indices against the model with
+       cut segments before kept ones and a fifth segment behind a cut one
+   * - 17
+     - ``QUAL_MIN`` built like the depths would inherit their refusal of a
+       zero write. Writing 0 to turn the cut off, or a value with the inner
+       field at 0, would be refused and set ``STATUS.CONFIG``.
+     - low
+     - The zero rule does not apply to ``QUAL_MIN``.
+     - patched top bench ``test=quality`` and ``test=regmap``, with writes
+       of 0 and of one field alone, read back

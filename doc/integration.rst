@@ -10,7 +10,9 @@ triplet tile ``pt_tile`` are placed inside it and need no action from you.
 These notes list what the chip must provide and what it can rely on. The
 ports, word formats, cycle timing and register map are defined in the document
 *Interface*, and the design is described in the *Momentum stage
-specification*.
+specification*. Release 1.1 adds a quality cut on the segments to release
+1.0, and the notes say where that changes what you must do. The ports, the
+outline and the timing budgets are the same in both releases.
 
 Ports and timing budgets
 ------------------------
@@ -52,6 +54,12 @@ period is therefore little more than its pin routing, and the chip must keep
 within the budgets above. In functional mode the reset and scan ports have
 40% of their clock's period, and in scan shift every port has 40% of the
 40 ns period each way.
+
+Release 1.0 does not read the quality bits of the segment words
+(``seg_*_data[28:25]``), so those 12 inputs have neither a port buffer nor an
+antenna diode there. Release 1.1 reads them, and each now has a port buffer
+and an edge antenna diode like every other read input. Drive them as you
+drive the rest of the segment word.
 
 Clocks and resets
 -----------------
@@ -130,7 +138,8 @@ The segment finders must meet the following rules on every stream.
   as an alignment error.
 
 Only the first four segments of each sector, layer and event are evaluated.
-Later ones are dropped and counted in ``OVERFLOWS``. The streams have no
+Later ones are dropped and counted in ``OVERFLOWS``. In release 1.1 these are
+the first four segments that pass the quality cut. The streams have no
 backpressure, so a rule that is broken costs data, never a stall.
 
 Programming
@@ -147,24 +156,44 @@ Bring the block up in this order:
    separators arrive ``k`` cycles later than another's gets a depth ``k``
    smaller, so that the three separators of an event leave the buffers
    together.
-4. Read ``STATUS`` and check that ``CONFIG`` is 0.
-5. Write ``CTRL.RUN`` to 1.
+4. In release 1.1, write ``QUAL_MIN`` with the lowest quality that each
+   superlayer must have to be kept. A field of 0 keeps every segment of its
+   superlayer, and 0 is the reset value.
+5. Read ``STATUS`` and check that ``CONFIG`` is 0.
+6. Write ``CTRL.RUN`` to 1.
 
 After ``RUN`` rises, the outputs are masked until the deepest buffer has
 filled, and the first event delivered is the first whose separator arrives
 after the mask on every stream.
 
-To change a table or a depth, write ``CTRL.RUN`` to 0 first. The event that is
-loading is discarded, and accepted events drain. You can then poll
-``STATUS.BUSY`` until it is 0, or write at once and rely on the hold. A table
-access that meets ``BUSY`` at 1 is held without acknowledge until ``BUSY``
-falls. That is at most ``L + 22`` core cycles after ``RUN`` is cleared, with
-``L`` the tile latency of *Interface*, section Candidate word, which is 68
-cycles (about 510 ns) at ``LANES = 2``. The register master's time-out
-must allow for that hold plus the handshake. A table access made while
-``RUN`` is 1 is acknowledged, does nothing, reads 0 and sets
+To change a table, a depth or ``QUAL_MIN``, write ``CTRL.RUN`` to 0 first. The
+event that is loading is discarded, and accepted events drain. You can then
+poll ``STATUS.BUSY`` until it is 0, or write at once and rely on the hold. An
+access of this kind that meets ``BUSY`` at 1 is held without acknowledge until
+``BUSY`` falls. That is at most ``L + 22`` core cycles after ``RUN`` is
+cleared, with ``L`` the tile latency of *Interface*, section Candidate word,
+which is 68 cycles (about 510 ns) at ``LANES = 2``. The register master's
+time-out must allow for that hold plus the handshake. Such an access made
+while ``RUN`` is 1 is acknowledged, does nothing, reads 0 and sets
 ``STATUS.CONFIG``. Write ``CTRL.RUN`` to 1 again when you are done, and the
 fill mask starts over.
+
+The ID register is the same in both releases. To find out whether a block has
+the quality cut, write a nonzero value to ``QUAL_MIN`` with ``RUN`` at 0 and
+read it back. Release 1.0 returns 0, because ``0x000B`` is unmapped there.
+
+Track merger
+------------
+
+In release 1.1, the track word's inner, middle and outer indices count only
+the segments of their sector, layer and event that pass the quality cut, in
+arrival order. A cut segment takes no index. With the cut on, the track
+merger must therefore apply the same ``QUAL_MIN`` thresholds when it resolves
+an index to a segment. It counts, in arrival order, only the segments of that
+sector and layer whose quality is at least the layer's threshold. If it
+counted every segment, an index would name the wrong segment whenever a cut
+one came before it. With ``QUAL_MIN`` at 0 nothing is cut, and the indices
+count every segment, as in release 1.0, which has no cut.
 
 Floorplan
 ---------
@@ -202,6 +231,11 @@ the obstructions.
 
 Plan no chip routing over the block, because it uses every layer up to
 TopMetal2. Connect the chip grid to the TopMetal2 supply pins.
+
+Release 1.1 is an ECO on the routed top of release 1.0. Its sign-off
+configuration holds the ports, pins, pin order and outline to those of
+release 1.0, and the ECO leaves the power grid as it is, so the table above
+applies to both releases.
 
 The specification's static IR-drop limit of 3% per rail is shared between
 the levels inside the block, 1.5% for the tiles and 1.5% for the top, because
@@ -257,7 +291,11 @@ Chain  Ports                              Clock     Tile chain           Tile fl
 16     ``scan_in[16]``, ``scan_out[16]``  clk_reg   none                 0           91         91
 =====  =================================  ========  ===================  ==========  =========  ======
 
-The lengths are from the stitching reports of both levels in the release run.
+The lengths are from the stitching reports of both levels in release 1.0.
+Release 1.1 places its 24 new flip-flops, all clocked by ``clk_core``, in
+chains 0 to 15, each beside the nearest released flip-flop of the same clock.
+Those chains are therefore 24 flip-flops longer in total, and chain 16 is
+unchanged.
 In the same run, ``scripts/scan_shift.sh`` shifted patterns at 40 ns through
 every chain of the final netlists, the top's with the tile's, and each chain's
 output followed its input after as many cycles as the table gives.
@@ -277,6 +315,10 @@ when the content of its inputs changes.
 Both levels are signed off in the release run (``doc/release.rst``). The
 views and the figures in this section come from ``make handoff`` on the
 release run's final databases.
+
+``make handoff`` also builds the views of release 1.1's top, with the same
+files and checks, into ``build/quality_cut/handoff/pt_top``. Release 1.1
+uses the tile of release 1.0, so its tile views are those above.
 
 The files below are in the folder of each level, with ``L`` for the level
 (``pt_tile`` or ``pt_top``), ``C`` for the corner (``slow``, ``typ`` or

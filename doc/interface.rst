@@ -2,11 +2,16 @@ Interface
 =========
 
 This document defines what you see at the ports and registers of ``pt_top``
-and ``pt_tile``. It is the contract that the reference model (``model/``) and
-the testbenches follow. Timing is given in rising edges of ``clk_core``.
-An input is "at edge n" when the design samples it at rising edge n, and an
-output is "at edge n" when it is sampled at rising edge n, so it was launched
-by edge n-1.
+and ``pt_tile`` in release 1.1. It is the contract that the reference model
+(``model/``) and the testbenches follow. Release 1.1 adds the segment quality
+cut and its register ``QUAL_MIN`` to release 1.0, and section `Quality cut`_
+states how the two releases differ. The model and benches in the repository
+are those of release 1.0, and the patch of release 1.1 adds the cut to copies
+of them (*Momentum stage specification*, section Release 1.1).
+
+Timing is given in rising edges of ``clk_core``. An input is "at edge n" when
+the design samples it at rising edge n, and an output is "at edge n" when it
+is sampled at rising edge n, so it was launched by edge n-1.
 
 ``LANES`` is the number of evaluation lanes in each tile (planned 2, legal 1
 to 4) and ``E = ceil(64/LANES)`` is the number of cycles that a tile needs for
@@ -54,7 +59,7 @@ Bits       Field   Description
 [13:0]     phi     position in the sector frame, two's complement
 [23:14]    slope   local slope, two's complement
 [24]       lr      left-right ambiguity bit (carried, not used)
-[28:25]    qual    quality (carried, not used)
+[28:25]    qual    quality, compared with the stream's ``QUAL_MIN`` field
 [29]       valid   1 for a segment, 0 for an event separator
 [31:30]    --      reserved, ignored
 =========  ======  ===========================================================
@@ -93,8 +98,11 @@ Bits       Field     Description
 [31]       track     1 if the word carries a candidate
 =========  ========  =========================================================
 
-Indices count segments of one sector, layer and event in arrival order, from
-0. A word without a candidate is all zeros, with ``trk_valid`` still 1.
+Indices count the segments of one sector, layer and event that pass the
+quality cut, in arrival order, from 0. A cut segment takes no index. For
+example, with an inner threshold of 8, a sector 0 inner segment of quality 3
+followed by one of quality 12 leaves the second one with inner index 0. A word
+without a candidate is all zeros, with ``trk_valid`` still 1.
 
 Tile ports
 ----------
@@ -205,7 +213,35 @@ Each stream is delayed by its programmed depth ``D`` (1 to 255). A word at the
 port at edge ``t`` enters the event logic at edge ``t + D + 6``, its "aligned
 edge". The offset table entry of its drift cell is then added:
 ``phi' = sat14(phi + off_phi)`` and ``slope' = sat10(slope + off_slope)``.
-Idle edges and words before the fill mask ends do not take part.
+Idle edges, cut segments and words before the fill mask ends do not take part
+in any rule below.
+
+Quality cut
+~~~~~~~~~~~
+
+``QUAL_MIN`` holds a 4-bit threshold for each stream. A segment whose ``qual``
+field is below its stream's threshold is cut. It is stored in the alignment
+buffer as an idle edge, so from then on the block treats it exactly as an edge
+with ``seg_<layer>_valid`` at 0. Separators are never cut, whatever their
+bits [28:25] hold.
+
+A cut segment is therefore never sent to a tile and never counts towards the
+four segments of its sector and layer. It never sets or counts ``ALIGN``,
+``OVERFLOW`` or ``OVERRUN``, even when it arrives after its stream's
+separator. An event whose segments are all cut is an empty event.
+
+A segment is compared with the threshold in force as it enters the alignment
+buffer. ``QUAL_MIN`` can change only while ``RUN`` is 0, and the fill mask
+after a rise of ``RUN`` covers every word that was at the port before that
+rise, so every segment that reaches the event logic was cut against the
+current value. The cut adds no edge to any latency and does not change the
+event spacing.
+
+A threshold of 0 cuts nothing, because no quality is below it. With
+``QUAL_MIN`` at 0, its reset value, release 1.1 therefore behaves exactly as
+release 1.0 at every port, apart from accesses to ``0x000B``. Release 1.0 has
+neither ``QUAL_MIN`` nor the cut. There, ``0x000B`` is an unmapped address,
+and bits [28:25] of the segment word are not read.
 
 Fill mask and start
 ~~~~~~~~~~~~~~~~~~~
@@ -296,6 +332,8 @@ Address            Name       Acc   Description
 ``0x0008``         DEPTH_IN   RWT   [7:0] inner alignment depth, reset 1
 ``0x0009``         DEPTH_MID  RWT   [7:0] middle alignment depth, reset 1
 ``0x000A``         DEPTH_OUT  RWT   [7:0] outer alignment depth, reset 1
+``0x000B``         QUAL_MIN   RWT   [3:0] inner, [11:8] middle and [19:16]
+                                    outer quality threshold, reset 0
 ``0x0100-0x01FF``  OFS_IN     RWT   inner offset table, by drift cell
 ``0x0200-0x02FF``  OFS_MID    RWT   middle offset table
 ``0x0300-0x03FF``  OFS_OUT    RWT   outer offset table
@@ -320,8 +358,8 @@ Bit    Name        Acc   Description
 1      ALIGN       W1C   an alignment error occurred
 2      OVERRUN     W1C   an event was dropped for overrun
 3      OVERFLOW    W1C   a segment was dropped beyond four
-4      CONFIG      W1C   a table or depth access met ``RUN`` = 1, or a depth
-                         of 0 was written
+4      CONFIG      W1C   a table, depth or ``QUAL_MIN`` access met
+                         ``RUN`` = 1, or a depth of 0 was written
 =====  ==========  ====  =====================================================
 
 Offset table entry: phi offset in [13:0] and slope offset in [23:14], two's
@@ -333,7 +371,8 @@ must be written after power-up.
 Access rules (RWT)
 ~~~~~~~~~~~~~~~~~~
 
-Tables and depths can be written and read only while ``RUN`` is 0.
+Tables, depths and ``QUAL_MIN`` can be written and read only while ``RUN``
+is 0.
 
 ==============================  =============================================
 Case                            Outcome
@@ -346,6 +385,10 @@ Case                            Outcome
 depth write of 0                acknowledged, depth unchanged, sets
                                 ``STATUS.CONFIG``
 ==============================  =============================================
+
+The rule for a write of 0 applies to the depths only. ``QUAL_MIN`` takes any
+value, and a write of 0, or of a value with some fields at 0, is executed
+like any other and sets no flag.
 
 Because table accesses wait for ``BUSY`` and the feeders read the offset
 tables only while ``RUN`` is 1, a register access never meets a functional

@@ -5,10 +5,11 @@ The momentum stage estimates the transverse momentum of track candidates for
 the Level-1 track trigger of a drift chamber. It takes the segments that the
 segment finders report in the inner, middle and outer superlayers, aligns the
 three streams in time and corrects every segment with an offset for its drift
-cell. In each of four phi sectors it then forms every inner, middle and outer
-triplet. For each middle segment it keeps the triplet with the lowest chi,
-maps its curvature to a pT code, and sends the best eight of the sixteen
-candidates to the track merger.
+cell. From release 1.1 on, it can drop segments whose quality is below a
+programmed threshold for their superlayer. In each of four phi sectors it then
+forms every inner, middle and outer triplet. For each middle segment it keeps
+the triplet with the lowest chi, maps its curvature to a pT code, and sends
+the best eight of the sixteen candidates to the track merger.
 
 The trigger uses 16 of these ASICs, and each covers four phi sectors. This
 block is the whole momentum stage of one ASIC. Its latency is the programmed
@@ -29,8 +30,8 @@ else. The sign-off limits use these names, so they must be kept.
 =====================  ======  =====  ==========================================
 Unit                   Level   Count  Contents
 =====================  ======  =====  ==========================================
-feeder                 top     3      input register, alignment buffer, offset
-                                      table, correction
+feeder                 top     3      input register, quality cut, alignment
+                                      buffer, offset table, correction
 holding registers      top     4      sector select and four slots per layer,
                                       one set above each tile
 event sequencer        top     1      event close, overrun check, burst timing
@@ -91,6 +92,15 @@ register at the west pins and written every cycle into the alignment buffer, a
 two-port 256x32 SRAM, at a wrapping pointer. The read address is the pointer
 minus the programmed depth. The port valid is stored in a reserved bit of each
 word, so an idle cycle is never mistaken for a separator.
+
+The quality cut of release 1.1 acts on that stored valid bit. The quality
+field (bits [28:25]) is captured at the west pins beside the other fields,
+with no logic in front of it. A segment whose quality is below the feeder's
+threshold from ``QUAL_MIN`` is written with the stored valid at 0, exactly as
+an idle cycle. A separator keeps its valid. Everything behind the buffer
+therefore works as in release 1.0 and never sees a cut segment, so a cut
+segment cannot take a holding slot, count as an overflow or an alignment
+error, or take a segment index.
 
 SRAM contents are random after power-up, so after a core reset or a rise of
 ``RUN`` one common fill count masks all three outputs until the deepest buffer
@@ -184,11 +194,18 @@ Register block
 
 The port side runs the four-phase handshake on ``clk_reg`` and passes the
 request to the core side, where the access executes. The register file, the
-counters, the depths and the table access logic are in ``clk_core``. Tables
-and depths are accessed only while ``RUN`` is 0. An access with ``RUN`` 0 and
-``BUSY`` 1 is held without acknowledge until ``BUSY`` falls, so a register
-access never meets a functional read of the same SRAM. No register has a side
-effect on read, so an access that a reset causes to execute twice is harmless.
+counters, the depths, ``QUAL_MIN`` and the table access logic are in
+``clk_core``. Tables and depths are accessed only while ``RUN`` is 0. An
+access with ``RUN`` 0 and ``BUSY`` 1 is held without acknowledge until
+``BUSY`` falls, so a register access never meets a functional read of the
+same SRAM. No register has a side effect on read, so an access that a reset
+causes to execute twice is harmless.
+
+``QUAL_MIN`` (release 1.1) holds three 4-bit thresholds, one for each feeder.
+It is decoded and read back like the depths and follows the same ``RUN`` and
+``BUSY`` rules, so it never changes while segments flow. Unlike a depth it
+accepts 0, in a field or in the whole register, because 0 is how you turn the
+cut off.
 
 Memories
 --------
@@ -655,6 +672,13 @@ top        ``reset``            each reset alone and together, at the minimum
                                 each reset ends
 top        ``rank``             chi ties across tiles, absent candidates,
                                 calibration addresses
+top        ``quality``          release 1.1 only: every quality value against
+                                thresholds 0, 1, 8 and 15 on each layer, cut
+                                segments after a separator, an event with every
+                                segment cut, kept segments behind cut ones, a
+                                fifth segment behind a cut one, writes of 0 and
+                                of one field alone, a write with ``RUN`` 1, and
+                                ``QUAL_MIN`` across each reset
 =========  ===================  ================================================
 
 The tile bench measures, for every event, the edges from the last real segment
@@ -767,3 +791,117 @@ RTL freeze
 The RTL is frozen at commit 2281fe7. From there on, an RTL change needs a
 reason from a report, a review or a failing test, and the coverage and
 mutant checks of both levels run in CI.
+
+Release 1.1
+-----------
+
+The segment finders now mark poor segments with a low quality field, and
+release 1.1 adds the segment quality cut, which drops them per superlayer
+(*Interface*, section Quality cut). It is made as a functional ECO on the
+routed top of release 1.0. The tile is not touched, and release 1.1 places
+release 1.0's routed tile through the same views. The review of the change is
+kept in the *Design review*, rows 12 to 17.
+
+Sources
+~~~~~~~
+
+The released RTL, benches, model and constraints stay as they are, so that
+``make`` still rebuilds release 1.0 and its routed top, which is where the ECO
+starts. The change to the RTL, the model and its tests, the top bench and the
+generator of the top's cases is one patch, ``eco/quality_cut.patch``.
+``make quality-cut-source`` applies it to a copy under
+``build/quality_cut/src`` and generates the top's cases again from the patched
+model. The target fails if any case of release 1.0 comes out different, so
+the released runs hold the patched RTL to the same vectors. The ``regmap`` run
+is the one released run whose checks the patch changes, because it treated
+``0x000B`` as unmapped.
+
+=================  ============================================================
+RTL unit           Change
+=================  ============================================================
+``pt_feeder``      capture register for bits [28:25] at the west pins, a 4-bit
+                   compare with the threshold, and the stored valid bit of the
+                   alignment buffer word cleared for a cut segment
+``pt_regs``        ``QUAL_MIN``: 12 register bits, decode and read-back, the
+                   ``RUN`` and ``BUSY`` rules of the depths without the zero
+                   rule
+``pt_top``         the three thresholds from the register block to the feeders
+=================  ============================================================
+
+The change adds 24 flip-flops (12 capture and 12 ``QUAL_MIN`` bits), three
+4-bit comparators, the decode and the read-back. Nothing behind the alignment
+buffers changes.
+
+ECO flow
+~~~~~~~~
+
+The ECO starts from the released routed database of the top, and make runs
+the steps below in order.
+
+1. ``make synth-quality-cut`` synthesizes the patched RTL with the released
+   synthesis script and the routed tile's views.
+2. ``flow/eco_quality_cut.py`` compares that netlist with the released routed
+   netlist. It pairs the registers and macros by name and proves by SAT which
+   of their inputs now compute something else. It fails if any output port
+   changes. For each changed end point it copies the fan-in cone from the
+   synthesized netlist, reusing every released net that it proves equal to a
+   net of the cone, and lists the released gates that are left driving
+   nothing. An end point behind a buffer that drives it alone moves back to
+   that buffer's input. This is how the write data bit 31 of each alignment
+   buffer, an SRAM input behind its ``sram_pin_buffer``, gets its new gate
+   ahead of the pin buffer.
+3. ``make eco-quality-cut`` runs ``flow/eco_quality_cut.tcl`` on the routed
+   database. It creates the copied gates, ties constant pins, moves the
+   changed end points to their new cones and removes the dead gates. Each of
+   the 12 newly read ports gets a port buffer and an edge antenna diode, as
+   the released flow gives every read input. The new cells go into free
+   sites, with every released cell kept in place.
+4. The same script makes the 24 new flops directly as the released scan flop
+   (``sg13g2_sdfrbpq_1``), because the synthesized netlist holds plain flops
+   and scan replacement cannot run once the grid is built. Each flop takes
+   its clock from the nearest ``clk_core`` leaf net with room for a sink,
+   its scan enable from the nearest net of the ``scan_en`` tree with room for
+   a load, and its place in the chain of the nearest released flop of the
+   same clock. The block keeps its 17 chains.
+5. Repair of slew, capacitance, fanout, setup and hold is limited to the new
+   and changed nets. Released cells that repair resizes get their masters
+   back. Only the touched nets are routed again, globally and in detail, and
+   their antennas are repaired.
+6. ``make final-quality-cut`` adds fill and writes the database, netlist,
+   parasitics and GDS with the released final step.
+
+Sign-off
+~~~~~~~~
+
+Release 1.1 has its own sign-off configuration,
+``signoff/pt_top_quality_cut.toml``. It includes the locked limits of the top
+unchanged, reads the patched sources, bench and model, and runs the bench with
+``test=quality`` beside the released runs. Bits [28:25] of the segment ports
+are no longer on its list of unread inputs. Its ``[frozen]`` table starts from
+release 1.0's routed database and keeps the ports, pins, pin order, outline,
+placement and clock tree. Its goals bound the size of the change.
+
+=================  =====  ====================================================
+Goal               Bound  Derivation
+=================  =====  ====================================================
+``cells_added``    300    238 cells from the patch of the synthesized netlists
+                          (178 copied gates, 24 flops, 12 ties, 12 port
+                          buffers, 12 diodes), plus a quarter for repair
+                          buffers
+``cells_removed``  215    170 released gates left driving nothing, plus a
+                          quarter
+``cells_moved``    0      no released cell moves
+``nets_rerouted``  1,800  about three nets for each of the 300 added cells,
+                          doubled for the neighbours that detailed routing
+                          moves
+=================  =====  ====================================================
+
+``make signoff`` rebuilds release 1.0, signs off ``pt_tile`` and ``pt_top``,
+then runs the ECO and ``signoff`` on its result, followed by the project's own
+checks on the ECO top: the four-state and scan shift simulations of its final
+netlist, ``make check-scan-script`` on that netlist, the floorplan and fanout
+checks, flat timing, the clock tree report, the output stage's rank test and
+the stricter antenna deck on its GDS. ``make handoff`` builds the ECO top's
+views beside those of release 1.0. In CI, ``make test`` runs the ``lock``,
+``design``, ``bench``, ``coverage`` and ``mutants`` checks of the ECO
+configuration on the patched copy.

@@ -258,10 +258,14 @@ foreach inst $added {
 # has more than 8 loads, the kit's fanout limit
 set fanout_buffers 0
 set gained [dict create]
+set new_nets [dict create]
+foreach net $eco_nets {
+  dict set new_nets [lindex $net 0] 1
+}
 foreach connection [concat $eco_connections $eco_rewire] {
   lassign $connection inst pin net
   set odb_net [find_net $net]
-  if {[lsearch -exact $eco_nets [list $net]] < 0 && [llength [$odb_net getBTerms]] == 0} {
+  if {![dict exists $new_nets $net] && [llength [$odb_net getBTerms]] == 0} {
     dict lappend gained [$odb_net getName] [find_iterm $inst $pin]
   }
 }
@@ -284,7 +288,7 @@ dict for {name loads} $gained {
   puts "$name: [llength $loads] new loads behind [$buffer getName]"
 }
 
-# Find the clock leaves that clk_core reaches through buffers alone
+# Find the register tree's leaves that clk_core reaches through buffers alone
 proc ungated_root {net} {
   for {set depth 0} {$depth < 40} {incr depth} {
     if {[llength [$net getBTerms]] > 0} {
@@ -304,9 +308,11 @@ proc ungated_root {net} {
   return ""
 }
 
+# Only the register tree's leaves serve. The other clk_core leaves clock the SRAMs about
+# 1.4 ns earlier, which a new flop on them loses from every path into it.
 set leaves {}
 foreach net [$block getNets] {
-  if {[string match clknet_leaf_* [$net getName]] && [ungated_root $net] eq "clk_core"} {
+  if {[string match clknet_leaf_*_clk_core_regs [$net getName]] && [ungated_root $net] eq "clk_core"} {
     lappend leaves $net
   }
 }
