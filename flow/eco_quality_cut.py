@@ -2,6 +2,7 @@
 """Functional patch of the routed top"""
 
 import argparse
+import copy
 import hashlib
 import json
 import os
@@ -406,7 +407,8 @@ def main():
 
     functions, directions = liberty_functions(args.lib[0])
     print(f"eco_quality_cut: {len(functions)} cells read from {args.lib[0]}")
-    released = Netlist(read_netlist(args.released, args.lib, args.work, "released"), functions, directions, "released")
+    released_module = read_netlist(args.released, args.lib, args.work, "released")
+    released = Netlist(copy.deepcopy(released_module), functions, directions, "released")
     patched = Netlist(read_netlist(args.patched, args.lib, args.work, "patched"), functions, directions, "patched")
     locations = read_def_locations(args.released_def)
     prover = Prover()
@@ -502,6 +504,20 @@ def main():
                 continue
             break
         end_points.append((cell, pin, bit, name))
+
+    # Nets that an end point reaches through gates can't feed its new cone, or the
+    # cone would close a loop through the pin buffer that it now drives
+    reached = set()
+    stack = [cell for cell, _, _, _ in end_points]
+    while stack:
+        cell = stack.pop()
+        if cell == "port" or SEQUENTIAL.match(released.kind(cell)) or released.kind(cell) not in functions:
+            continue
+        for pin, bits in released.cells[cell]["connections"].items():
+            if released.directions[cell].get(pin) == "output" and bits[0] not in reached:
+                reached.add(bits[0])
+                stack.extend(load[0] for load in released.loads.get(bits[0], []))
+    index = {value: [bit for bit in bits if bit not in reached] for value, bits in index.items()}
 
     # Copy the cones, reusing any released net of the same value
     new_cells = []
@@ -607,13 +623,16 @@ def main():
             resolved[q_bit] = ("net", net)
             connections.append((name, "Q", net))
 
-    # Released cells whose outputs no longer reach a load
+    # Released cells whose outputs no longer reach a load. A net that the patch reuses
+    # keeps its driver.
     removed = []
     load_count = {bit: len([load for load in loads if load[0] == "port" or not ANTENNA.match(released.kind(load[0]))])
                   for bit, loads in released.loads.items()}
     name_to_bit = {}
     for bit, label in released.names.items():
         name_to_bit.setdefault(label, bit)
+    for bit, count in added.items():
+        load_count[bit] = load_count.get(bit, 0) + count
     stack = []
     for cell, pin, net in rewire:
         old_bit = released.pin(cell, pin)
@@ -656,6 +675,66 @@ def main():
     # Write the patch as Tcl lists
     def tcl(items):
         return " \\\n  ".join("{" + " ".join("{" + str(field) + "}" for field in item) + "}" for item in items)
+
+    # Apply the patch to a copy of the released netlist and prove every end point
+    # against the patched synthesis, before any database is touched
+    module = copy.deepcopy(released_module)
+    bit_of = {label: bit for bit, label in released.names.items()}
+    for bit, source in released.sources.items():
+        if source[0] == "port":
+            bit_of[source[1]] = bit
+    next_bit = max(bit for net in module["netnames"].values() for bit in net["bits"] if isinstance(bit, int)) + 1
+    for net in new_nets:
+        bit_of[net] = next_bit
+        module["netnames"][net] = {"bits": [next_bit]}
+        next_bit += 1
+
+    def pin_bits(cell, pin, bit):
+        match = re.match(r"^(\w+)(?:\[(\d+)\])?$", pin)
+        bits = module["cells"][cell]["connections"].setdefault(match.group(1), ["x"])
+        position = int(match.group(2) or 0)
+        while len(bits) <= position:
+            bits.append("x")
+        bits[position] = bit
+
+    for name, kind, _ in new_cells:
+        module["cells"][name] = {"type": kind, "port_directions": directions[kind], "connections": {}}
+    for name, kind in flops:
+        module["cells"][name] = {"type": kind, "port_directions": directions[kind], "connections": {}}
+    for cell, pin, net in connections + rewire:
+        if net not in bit_of:
+            fail(f"{cell}/{pin}: no net {net} in the released netlist")
+        pin_bits(cell, pin, bit_of[net])
+    for cell, pin, value in ties:
+        pin_bits(cell, pin, value)
+    for cell in removed:
+        del module["cells"][cell]
+    for name, _ in flops:
+        for pin in ("SCD", "SCE"):
+            pin_bits(name, pin, "0")
+        pin_bits(name, "CLK", "0")
+    result = Netlist(module, functions, directions, "result")
+    used = {bit for cell in module["cells"].values() for pin, bits in cell["connections"].items()
+            for bit in bits if isinstance(bit, int)}
+    for cell, pin, net in connections + rewire:
+        if bit_of[net] not in result.driver:
+            fail(f"{cell}/{pin} is on {net}, which nothing drives in the patched netlist")
+    differ = []
+    for name, cell in patched.cells.items():
+        kind = cell["type"]
+        if not (SEQUENTIAL.match(kind) or kind not in functions):
+            continue
+        target = renamed.get(name, name)
+        for pin, bits in cell["connections"].items():
+            if patched.directions[name].get(pin) == "output" or pin in CLOCK_PINS:
+                continue
+            for position, bit in enumerate(bits):
+                label = pin if len(bits) == 1 else f"{pin}[{position}]"
+                if not prover.equal(patched, bit, result, result.pin(target, label)):
+                    differ.append(f"{target}/{label}")
+    if differ:
+        fail(f"{len(differ)} end points differ after the patch: {', '.join(differ[:5])}")
+    lines.append(f"patch proved: every register and macro input of the patched netlist equals the patched synthesis")
 
     sections = {
         "eco_cells": [(odb_name(name), kind) for name, kind, _ in new_cells],

@@ -94,7 +94,15 @@ $(QC_TOP)/6_final.gds: $(QC_TOP)/6_final_gds.sum
 	  || { tail -25 $(QC_TOP)/6_final_gds.log; echo "[quality_cut] GDS failed, log in $(QC_TOP)/6_final_gds.log"; exit 1; }
 	@tail -1 $(QC_TOP)/6_final_gds.log
 
-final-quality-cut: $(QC_TOP)/6_final.gds
+final-quality-cut: $(QC_TOP)/6_final.gds $(QC_TOP)/6_final.png
 
 signoff-quality-cut: final-quality-cut
 	signoff run signoff/pt_top_quality_cut.toml --record --out $(BUILD)/signoff_pt_top_quality_cut
+
+# Picture of the ECO top with the added cells highlighted
+$(QC_TOP)/6_final.png: $(QC_TOP)/6_final.odb flow/picture_quality_cut.tcl
+	@echo "[quality_cut] picture"
+	@LEVEL=pt_top OUT=$(QC_TOP) DATABASE=$(QC_TOP)/6_final.odb START=$(TOP)/6_final.odb PICTURE=$@ \
+	  $(OPENROAD) flow/picture_quality_cut.tcl > $(QC_TOP)/6_final_png.log 2>&1 \
+	  || { tail -25 $(QC_TOP)/6_final_png.log; exit 1; }
+
