@@ -366,8 +366,9 @@ foreach cell $eco_flops {
   set flop [find_inst [lindex $cell 0]]
   set place [location $flop]
 
-  # Clock from the nearest leaf with room for a sink
-  set clock [nearest [lmap net $leaves {list $net [net_place $net] [sinks $net]}] $place]
+  # Clock from the nearest leaf with room for a sink. The final report counted one more
+  # load on a leaf than the sinks counted here, so a leaf takes new sinks up to 7.
+  set clock [nearest [lmap net $leaves {list $net [net_place $net] [sinks $net]}] $place 7]
   [$flop findITerm CLK] connect $clock
   puts "[$flop getName]: clock [$clock getName] ([sinks $clock] sinks)"
 

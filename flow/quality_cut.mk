@@ -74,14 +74,26 @@ $(QC_TOP)/10_quality_cut.odb: $(QC_TOP)/10_quality_cut.sum
 	  || { tail -25 $(QC_TOP)/10_quality_cut.log; echo "[quality_cut] failed, log in $(QC_TOP)/10_quality_cut.log"; exit 1; }
 	@cat $(QC_TOP)/10_quality_cut.rpt
 
-eco-quality-cut: $(QC_TOP)/10_quality_cut.odb
+# Repair on the extracted routes, limited to the added cells and their nets
+$(QC_TOP)/11_quality_cut_repair.sum: $(QC_TOP)/10_quality_cut.odb flow/eco_quality_cut_repair.tcl $(BACKEND) \
+  $(TOP_STAGE_INPUTS) FORCE
+	$(stamp)
+
+$(QC_TOP)/11_quality_cut_repair.odb: $(QC_TOP)/11_quality_cut_repair.sum
+	@echo "[quality_cut] 11_quality_cut_repair from 10_quality_cut"
+	@LEVEL=pt_top OUT=$(@D) INPUT=10_quality_cut START=$(TOP)/6_final $(OPENROAD) flow/eco_quality_cut_repair.tcl \
+	  > $(QC_TOP)/11_quality_cut_repair.log 2>&1 \
+	  || { tail -25 $(QC_TOP)/11_quality_cut_repair.log; echo "[quality_cut] repair failed"; exit 1; }
+	@cat $(QC_TOP)/11_quality_cut_repair.rpt
+
+eco-quality-cut: $(QC_TOP)/11_quality_cut_repair.odb
 
 # Fill, then the database, DEF, netlist and SPEF, as for the released top
-$(QC_TOP)/6_final.sum: $(QC_TOP)/10_quality_cut.odb flow/final.tcl $(BACKEND) $(TOP_STAGE_INPUTS) FORCE
+$(QC_TOP)/6_final.sum: $(QC_TOP)/11_quality_cut_repair.odb flow/final.tcl $(BACKEND) $(TOP_STAGE_INPUTS) FORCE
 	$(stamp)
 
 $(QC_TOP)/6_final.odb: $(QC_TOP)/6_final.sum
-	$(call openroad_stage,pt_top,flow/final.tcl,10_quality_cut)
+	$(call openroad_stage,pt_top,flow/final.tcl,11_quality_cut_repair)
 
 $(QC_TOP)/6_final_gds.sum: $(QC_TOP)/6_final.odb flow/gds_pt_top.py $(TOP_GDS_INPUTS) FORCE
 	$(stamp)
