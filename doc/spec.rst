@@ -867,8 +867,13 @@ the steps below in order.
    and changed nets. Released cells that repair resizes get their masters
    back. Only the touched nets are routed again, globally and in detail, and
    their antennas are repaired.
-6. ``make final-quality-cut`` adds fill and writes the database, netlist,
-   parasitics and GDS with the released final step.
+6. ``flow/eco_quality_cut_repair.tcl`` times the routed result on its own
+   extraction and repairs setup and hold once more, with every released cell
+   held, because placement estimates read the new nets up to 1 ns faster
+   than the extraction. It routes the nets that it changes again.
+7. ``make final-quality-cut`` adds fill and writes the database, netlist,
+   parasitics and GDS with the released final step, and a picture of the top
+   with the added cells highlighted.
 
 Sign-off
 ~~~~~~~~

@@ -372,6 +372,15 @@ foreach cell $eco_flops {
   [$flop findITerm CLK] connect $clock
   puts "[$flop getName]: clock [$clock getName] ([sinks $clock] sinks)"
 
+  # Move the flop among the leaf's other sinks, where the leaf's wire is short. A capture
+  # flop then sits further from its port, which the input budget allows.
+  set sinks_place [middle [lmap iterm [$clock getITerms] {expr {[$iterm getInst] ne $flop && [$iterm isInputSignal] ?
+    [$iterm getInst] : [continue]}}]]
+  if {[distance $sinks_place [location $flop]] > 100000} {
+    $flop setLocation {*}$sinks_place
+    set place $sinks_place
+  }
+
   # Scan enable from the nearest enable net with room for a load
   set enable [nearest [lmap net [dict values $enables] {list $net [net_place $net] [sinks $net]}] $place]
   [$flop findITerm SCE] connect $enable

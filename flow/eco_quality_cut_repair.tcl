@@ -33,8 +33,8 @@ foreach inst [$block getInsts] {
   dict set was [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# Hold every released cell, and every net without an added cell on it. Clock nets are
-# held too. Resizing a released gate on a changed net would move its neighbours.
+# Hold every net without an added cell on it, and every released cell that no such net
+# reaches. Clock nets are held too.
 set free_nets [dict create]
 foreach inst [$block getInsts] {
   if {[dict exists $released [$inst getName]] || [[$inst getMaster] isFiller]} {
@@ -48,9 +48,9 @@ foreach inst [$block getInsts] {
   }
 }
 set free_cells [dict create]
-foreach inst [$block getInsts] {
-  if {![dict exists $released [$inst getName]]} {
-    dict set free_cells [$inst getName] 1
+dict for {name net} $free_nets {
+  foreach iterm [$net getITerms] {
+    dict set free_cells [[$iterm getInst] getName] 1
   }
 }
 set held_cells 0
@@ -70,9 +70,17 @@ foreach net [$block getNets] {
 puts "[dict size $free_nets] nets and [dict size $free_cells] cells free for repair,\
   $held_cells cells and $held_nets nets held"
 
-# Repair setup, then hold, at both corners
+# Repair slew and capacitance on the extracted wires, then setup and hold at both
+# corners with every released cell held, since resizing a released gate on a changed net
+# would move its neighbours
 remove_fillers
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+foreach name [dict keys $free_cells] {
+  if {[dict exists $released $name]} {
+    [$block findInst $name] setDoNotTouch 1
+  }
+}
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05
 foreach inst [$block getInsts] {
