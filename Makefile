@@ -255,10 +255,12 @@ prove-mutants:
 
 # Sign-off of every level from a clean checkout, then the project's own checks, for
 # release 1.0 and then for release 1.1, the quality cut made as an ECO on the routed top.
+# The list expands when the recipe runs, because flow/quality_cut.mk, included below,
+# names the ECO's folders.
 # The tile's sign-off runs beside the top's back end. Every step runs, and the target fails
 # at the end if any step failed.
 .PHONY: signoff
-SIGNOFF_STEPS := \
+SIGNOFF_STEPS = \
   "$(MAKE) -j2 -k signoff-tile final-top" \
   "$(MAKE) signoff-top" \
   "scripts/tile_lanes.sh" \
