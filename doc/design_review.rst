@@ -8,7 +8,8 @@ covers it. Rows 10 and 11 were added after the review, in the same form.
 Rows 12 to 17 come from the same kind of review of the segment quality cut,
 the change of release 1.1, which is made as an ECO on the routed top
 (*Momentum stage specification*, section Release 1.1). Their runs are those
-of release 1.1, on the patched bench and on the ECO top.
+of release 1.1, on the patched bench and on the ECO top, and each passed in
+the release run of release 1.1 (``runs/quality_cut.rst``).
 
 Bench runs are named by their ``test`` plusarg. ``E`` is the number of cycles
 per event and ``L`` the tile latency from ``evt_close`` to the first

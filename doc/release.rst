@@ -85,3 +85,72 @@ None is a sign-off item, and ``signoff/pending`` is empty.
   2 mm (``runs/top_closure.rst``); the release does not show it.
 - The placed total of 92,115 standard cells is 14% over the
   specification's estimate of about 81,000 (README).
+
+Release 1.1
+===========
+
+Release 1.1 adds the segment quality cut (*Interface*, section Quality cut)
+to release 1.0 as a functional ECO on the routed top. Release 1.0's RTL,
+benches, constraints and scripts are unchanged, so ``make`` still rebuilds
+its databases, and the ECO starts from them. The change to the RTL, the
+model and the top bench is ``eco/quality_cut.patch``; the ECO is
+``flow/eco_quality_cut.py``, ``flow/eco_quality_cut.tcl`` and
+``flow/eco_quality_cut_repair.tcl``; its sign-off configuration is
+``signoff/pt_top_quality_cut.toml``. The tile is release 1.0's.
+``runs/quality_cut.rst`` records the runs.
+
+Verdicts
+--------
+
+One ``make signoff`` ran from a fresh checkout of e476786 with an empty
+``build/``. Before its ECO steps began, the checkout moved to 27b47a3, whose
+commits change only the ECO scripts, so release 1.0 was built from the
+inputs of a7c420f as before.
+
+==================  ===========================================  ===========================================
+Level               ``make signoff``                             ``signoff run ... --release``
+==================  ===========================================  ===========================================
+pt_tile             SIGNOFF PASS pt_tile: 28 passed              (release 1.0)
+pt_top              SIGNOFF PASS pt_top: 30 passed               (release 1.0)
+pt_top_quality_cut  SIGNOFF PASS pt_top_quality_cut: 31 passed   SIGNOFF PASS pt_top_quality_cut: 32 passed
+==================  ===========================================  ===========================================
+
+The tile and the top came out with the figures of release 1.0's record
+(``runs/signoff.csv`` unchanged for both). The project's own steps on the
+release 1.0 databases all passed. The nine steps on the ECO top failed at
+once in that run, because the Makefile expanded the step list before the
+ECO's folder was named. After that fix (8116b49) they ran on the same build:
+the four-state and scan shift simulations, ``make check-scan-script``, the
+floorplan check, flat timing, the clock tree report, the rank test and the
+stricter antenna deck pass, and ``scripts/reg_fanout.tcl`` fails with 28
+loads on one reset leaf of the register block against the specification's
+24. That item stands in ``signoff/pending``, so release 1.1 is not signed
+off.
+
+Main figures
+------------
+
+==============================  ==========================  ==========================
+Figure                          release 1.0 top             release 1.1 top
+==============================  ==========================  ==========================
+setup slack, slow / fast        +0.345 / +1.728 ns          +0.147 / +1.635 ns
+hold slack, slow / fast         +0.290 / +0.091 ns          +0.286 / +0.074 ns
+flat timing, slow / fast        setup +0.264 / +1.702 ns,   setup +0.058 / +1.609 ns,
+                                hold +0.193 / +0.037 ns     hold +0.193 / +0.035 ns
+static IR drop                  0.172%                      0.174%
+routed standard cells           25,505                      25,695
+power on the workload           110.1 mW                    110.6 mW
+==============================  ==========================  ==========================
+
+The ECO added 246 cells, removed 56, moved none and rerouted 1,054 nets,
+within the goals of its configuration (300, 215, 0 and 1,800).
+
+Open items
+----------
+
+- Register fanout: the patch puts all 12 ``QUAL_MIN`` flops on reset leaf
+  ``rst_leaf_n[4]`` of the register block, which then drives 28 registers
+  through its scan hold-off gate, against 24. Spreading them over leaves 3, 4
+  and 5 gives 23 at most; that is a change of the patch and needs another
+  ECO run.
+- The items of release 1.0 above still stand.

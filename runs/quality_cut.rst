@@ -126,3 +126,54 @@ the extracted wires. In T8, every check that was run passed (``drc``,
 
 with 246 cells added, 56 removed, none resized or moved, and 1,054 nets
 rerouted.
+
+Release run
+-----------
+
+``make signoff`` with ``THREADS=8`` ran from a fresh checkout of e476786 and
+an empty ``build/``; the checkout moved to 27b47a3 before the ECO steps. It
+rebuilt release 1.0 with the figures of its record (``SIGNOFF PASS pt_tile:
+28 passed``, ``SIGNOFF PASS pt_top: 30 passed``, every own step passing), and
+the ECO gave the same figures as T8, which had run with 6 threads::
+
+   patch proved: every register and macro input of the patched netlist equals the patched synthesis
+   patched and routed, extracted
+   slow  setup wns  -0.508 ns  tns   -1.973 ns
+   fast  hold  wns   0.057 ns  tns    0.000 ns
+   extracted after repair
+   slow  setup wns   0.058 ns  tns    0.000 ns
+   fast  hold  wns   0.056 ns  tns    0.000 ns
+   SIGNOFF PASS pt_top_quality_cut: 31 passed; not applicable: rebuilt, faults, record
+
+``signoff run signoff/pt_top_quality_cut.toml --release`` in its own folder
+then ended ``SIGNOFF PASS pt_top_quality_cut: 32 passed``.
+
+===================  =========  ==================
+Goal                 Bound      Release run
+===================  =========  ==================
+``cells_added``      300        246
+``cells_removed``    215        56
+``cells_moved``      0          0
+``nets_rerouted``    1,800      1,054
+===================  =========  ==================
+
+The nine project steps on the ECO top failed at once in that run: the
+Makefile expanded its step list before ``flow/quality_cut.mk`` named the
+ECO's folder, so each step read ``/6_final.v``. After the fix (8116b49) the
+nine steps ran again on the same build::
+
+   four_state netlist: PASS
+   scan_shift pt_top: PASS             (13,983 flops, all on the 17 chains; chains 1, 4, 6, 9, 10 and 11 longer by 24 in all)
+   scan_shift.sh caught acknowledge$_DFFE_PN0P_ on no chain
+   PASS every item                     (scripts/check_floorplan.tcl)
+   OVER   28  u_regs.u_reset_leaf.g_copy\[4\].copy_q$_DFF_P_ through _24230_
+   flat_timing slow: PASS, setup 0.058 ns, hold 0.193 ns
+   flat_timing fast: PASS, setup 1.609 ns, hold 0.035 ns
+   clock_tree: PASS                    (clk_core skew 0.466 ns slow, 0.188 ns fast)
+   output_rank: PASS
+
+The register fanout check fails: the patch puts all 12 ``QUAL_MIN`` flops on
+the register block's reset leaf 4, which drove 16 registers and now drives 28
+against the specification's 24. The item stands in ``signoff/pending``. The
+fix is a patch that spreads the flops over leaves 3, 4 and 5 (23 at most),
+followed by another ECO run, which did not fit in this session.

@@ -5,7 +5,9 @@ One row for each run that decided something. WNS, TNS and hold are at the slow
 corner (hold at the fast corner) in ns, area is standard-cell area in um2 and
 excludes SRAMs. For a routed top, "GR / extr." gives setup at the slow corner
 after the repair at global route and once the routes are extracted at maximum
-RC, before the ECO. A dash marks a figure that the stage does not give.
+RC, before the ECO. For the quality cut (rows ``qc-``), it gives setup at
+the slow corner once the ECO is routed and extracted, before and after the
+repair on those routes. A dash marks a figure that the stage does not give.
 
 ============  =======  ============  ======  ======  ======  ===============  ========  ===  =======  ========================
 Run           Level    Stage         WNS     TNS     Hold    GR / extr.       Overflow  DRC  Area     Record
@@ -30,4 +32,12 @@ clean-1       pt_top   ECO           -0.400  -0.400  -0.058  +0.026 / -0.400  0 
 eco-G         pt_top   ECO           +0.264  0       +0.082  --               0         0    444,998  ``top_closure.rst``
 release       pt_tile  sign-off      +1.466  0       +0.046  --               0         0    312,059  ``release.rst``
 release       pt_top   sign-off      +0.345  0       +0.091  +0.026 / -0.400  0         0    444,998  ``release.rst``
+qc-T1         pt_top   ECO           -0.152  --      +0.011  --               0         0    --       ``quality_cut.rst``
+qc-T6         pt_top   ECO           +0.089  0       +0.067  --               0         0    --       ``quality_cut.rst``
+qc-M1         pt_top   sign-off      -0.439  --      +0.064  --               0         0    --       ``quality_cut.rst``
+qc-T7         pt_top   ECO           -0.766  -1.940  +0.059  --               0         0    --       ``quality_cut.rst``
+qc-R1         pt_top   ECO repair    -0.225  -0.225  +0.059  -0.766 / -0.225  0         0    --       ``quality_cut.rst``
+qc-R2         pt_top   ECO repair    +0.115  0       +0.059  -0.766 / +0.115  0         0    --       ``quality_cut.rst``
+qc-T8         pt_top   sign-off      +0.147  0       +0.074  -0.508 / +0.058  0         0    448,297  ``quality_cut.rst``
+release-1.1   pt_top   sign-off      +0.147  0       +0.074  -0.508 / +0.058  0         0    448,297  ``quality_cut.rst``
 ============  =======  ============  ======  ======  ======  ===============  ========  ===  =======  ========================
