@@ -318,7 +318,11 @@ release run's final databases.
 
 ``make handoff`` also builds the views of release 1.1's top, with the same
 files and checks, into ``build/quality_cut/handoff/pt_top``. Release 1.1
-uses the tile of release 1.0, so its tile views are those above.
+uses the tile of release 1.0, so its tile views are those above. On the
+databases of release 1.1's release run every read-back check passed, and its
+Liberty views agree with the final netlist and its SPEF within 0.001 ns on
+setup, hold and late clock to output at every port. As for release 1.0, the
+views hold no early clock to output.
 
 The files below are in the folder of each level, with ``L`` for the level
 (``pt_tile`` or ``pt_top``), ``C`` for the corner (``slow``, ``typ`` or

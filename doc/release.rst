@@ -122,7 +122,7 @@ once in that run, because the Makefile expanded the step list before the
 ECO's folder was named. After that fix (8116b49) they ran on the same build:
 the four-state and scan shift simulations, ``make check-scan-script``, the
 floorplan check, flat timing, the clock tree report, the rank test and the
-stricter antenna deck pass, and ``scripts/reg_fanout.tcl`` fails with 28
+stricter antenna deck (0 violations) pass, and ``scripts/reg_fanout.tcl`` fails with 28
 loads on one reset leaf of the register block against the specification's
 24. That item stands in ``signoff/pending``, so release 1.1 is not signed
 off.

@@ -171,8 +171,9 @@ nine steps ran again on the same build::
    flat_timing fast: PASS, setup 1.609 ns, hold 0.035 ns
    clock_tree: PASS                    (clk_core skew 0.466 ns slow, 0.188 ns fast)
    output_rank: PASS
+   antenna_strict pt_top: 0 violations in 31 rules checked, 689 s
 
-The register fanout check fails: the patch puts all 12 ``QUAL_MIN`` flops on
+Of the nine steps only the register fanout check fails: the patch puts all 12 ``QUAL_MIN`` flops on
 the register block's reset leaf 4, which drove 16 registers and now drives 28
 against the specification's 24. The item stands in ``signoff/pending``. The
 fix is a patch that spreads the flops over leaves 3, 4 and 5 (23 at most),
