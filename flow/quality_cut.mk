@@ -11,7 +11,8 @@ QC_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 .PHONY: quality-cut-source synth-quality-cut eco-quality-cut final-quality-cut signoff-quality-cut
 
-# Patched copy of the sources, with the top's cases generated again from the patched model
+# Patched copy of the sources, with the top's cases generated again from the patched model.
+# The marker holds the hashes of the patched files, so that synthesis follows their content.
 $(QC)/source.sum: $(QC_PATCH) $(shell find $(QC_COPIED) -type f -not -name '*.pyc') FORCE
 	$(stamp)
 
@@ -27,7 +28,7 @@ $(QC_SOURCE)/applied: $(QC)/source.sum
 	@for file in tests/cases/top_*.hex; do \
 	  cmp -s $$file $(QC_SOURCE)/$$file || { echo "[quality_cut] $$file differs from the released case"; exit 1; }; \
 	done
-	@touch $@
+	@cd $(QC_SOURCE) && find rtl tb model tests -type f -not -name '*.pyc' | sort | xargs sha256sum > applied
 
 quality-cut-source: $(QC_SOURCE)/applied
 
