@@ -32,7 +32,8 @@ Figure                          pt_tile                     pt_top
 ==============================  ==========================  ==========================
 setup slack, slow / fast        +1.466 / +2.952 ns          +0.345 / +1.728 ns
 hold slack, slow / fast         +0.222 / +0.046 ns          +0.290 / +0.091 ns
-flat timing, slow / fast        setup +0.264 / +1.702 ns, hold +0.193 / +0.037 ns
+flat timing, slow / fast        --                          setup +0.264 / +1.702 ns,
+                                                            hold +0.193 / +0.037 ns
 static IR drop                  0.068%                      0.172%
 die                             536.64 x 967.68 um          2,529.12 x 1,546.02 um
 placed standard cells           17,237                      23,167
@@ -103,29 +104,33 @@ Verdicts
 --------
 
 One ``make signoff`` ran from a fresh checkout of e476786 with an empty
-``build/``. Before its ECO steps began, the checkout moved to 27b47a3, whose
-commits change only the ECO scripts, so release 1.0 was built from the
-inputs of a7c420f as before.
+``build/``; before its ECO steps began, the checkout moved to 27b47a3, whose
+commits change only the ECO scripts. It rebuilt release 1.0 from the inputs
+of a7c420f with the figures of its record (``runs/signoff.csv`` unchanged)
+and ``SIGNOFF PASS`` at ``pt_tile`` (28) and ``pt_top`` (30), with every own
+step passing, and signed off the ECO top (``SIGNOFF PASS pt_top_quality_cut:
+31 passed``). The nine own steps on the ECO top failed at once in that run,
+because the Makefile expanded the step list before the ECO's folder was
+named. Run again after that fix, all passed except the register fanout check:
+the patch had put the 12 ``QUAL_MIN`` flops on one reset leaf, which then
+drove 28 registers against the specification's 24.
 
-==================  ===========================================  ===========================================
-Level               ``make signoff``                             ``signoff run ... --release``
-==================  ===========================================  ===========================================
-pt_tile             SIGNOFF PASS pt_tile: 28 passed              (release 1.0)
-pt_top              SIGNOFF PASS pt_top: 30 passed               (release 1.0)
-pt_top_quality_cut  SIGNOFF PASS pt_top_quality_cut: 31 passed   SIGNOFF PASS pt_top_quality_cut: 32 passed
-==================  ===========================================  ===========================================
+The patch now puts each field of ``QUAL_MIN`` on its own reset leaf (leaves
+3, 4 and 5, 23 registers at most). Its ECO ran again with ``make
+final-quality-cut`` on the same release 1.0 build, in the same checkout at
+ba22ef4 with the new patch and ``[frozen]`` list, and then:
 
-The tile and the top came out with the figures of release 1.0's record
-(``runs/signoff.csv`` unchanged for both). The project's own steps on the
-release 1.0 databases all passed. The nine steps on the ECO top failed at
-once in that run, because the Makefile expanded the step list before the
-ECO's folder was named. After that fix (8116b49) they ran on the same build:
-the four-state and scan shift simulations, ``make check-scan-script``, the
-floorplan check, flat timing, the clock tree report, the rank test and the
-stricter antenna deck (0 violations) pass, and ``scripts/reg_fanout.tcl`` fails with 28
-loads on one reset leaf of the register block against the specification's
-24. That item stands in ``signoff/pending``, so release 1.1 is not signed
-off.
+===========================================  ===========================================
+Run                                          Result
+===========================================  ===========================================
+``signoff run ... --record``                 SIGNOFF PASS pt_top_quality_cut: 31 passed
+``signoff run ... --release``                SIGNOFF PASS pt_top_quality_cut: 32 passed
+the nine own steps on the ECO top            all pass
+CI part (lock, design, bench, coverage,      pass
+mutants) on the patched copy
+===========================================  ===========================================
+
+That last ECO run was not part of one clean ``make signoff``.
 
 Main figures
 ------------
@@ -133,24 +138,23 @@ Main figures
 ==============================  ==========================  ==========================
 Figure                          release 1.0 top             release 1.1 top
 ==============================  ==========================  ==========================
-setup slack, slow / fast        +0.345 / +1.728 ns          +0.147 / +1.635 ns
-hold slack, slow / fast         +0.290 / +0.091 ns          +0.286 / +0.074 ns
-flat timing, slow / fast        setup +0.264 / +1.702 ns,   setup +0.058 / +1.609 ns,
-                                hold +0.193 / +0.037 ns     hold +0.193 / +0.035 ns
-static IR drop                  0.172%                      0.174%
-routed standard cells           25,505                      25,695
+setup slack, slow / fast        +0.345 / +1.728 ns          +0.158 / +1.625 ns
+hold slack, slow / fast         +0.290 / +0.091 ns          +0.282 / +0.089 ns
+flat timing, slow / fast        setup +0.264 / +1.702 ns,   setup +0.076 / +1.601 ns,
+                                hold +0.193 / +0.037 ns     hold +0.193 / +0.037 ns
+register fanout                 22                          23
+static IR drop                  0.172%                      0.173%
+routed standard cells           25,505                      25,690
 power on the workload           110.1 mW                    110.6 mW
 ==============================  ==========================  ==========================
 
-The ECO added 246 cells, removed 56, moved none and rerouted 1,054 nets,
-within the goals of its configuration (300, 215, 0 and 1,800).
+The ECO added 245 cells, removed 60, moved none and rerouted 1,050 nets,
+within the goals of its configuration (300, 215, 0 and 1,800). The stricter
+antenna deck found no violation on its GDS.
 
 Open items
 ----------
 
-- Register fanout: the patch puts all 12 ``QUAL_MIN`` flops on reset leaf
-  ``rst_leaf_n[4]`` of the register block, which then drives 28 registers
-  through its scan hold-off gate, against 24. Spreading them over leaves 3, 4
-  and 5 gives 23 at most; that is a change of the patch and needs another
-  ECO run.
+- The last ECO run of release 1.1 was not part of one clean ``make
+  signoff``.
 - The items of release 1.0 above still stand.

@@ -822,9 +822,9 @@ RTL unit           Change
 ``pt_feeder``      capture register for bits [28:25] at the west pins, a 4-bit
                    compare with the threshold, and the stored valid bit of the
                    alignment buffer word cleared for a cut segment
-``pt_regs``        ``QUAL_MIN``: 12 register bits, decode and read-back, the
-                   ``RUN`` and ``BUSY`` rules of the depths without the zero
-                   rule
+``pt_regs``        ``QUAL_MIN``: 12 register bits, one field on each of reset
+                   leaves 3 to 5, decode and read-back, the ``RUN`` and
+                   ``BUSY`` rules of the depths without the zero rule
 ``pt_top``         the three thresholds from the register block to the feeders
 =================  ============================================================
 

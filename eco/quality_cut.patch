@@ -493,18 +493,21 @@ diff -ruN a/rtl/pt_regs.sv b/rtl/pt_regs.sv
              state <= DONE;
              acknowledge <= 1'b1;
            end
-@@ -239,6 +254,19 @@
+@@ -239,6 +254,22 @@
      end
    end
  
-+  // QUAL_MIN, one threshold for each layer
++  // QUAL_MIN, one threshold for each layer, each on its own reset leaf to keep the
++  // leaves under the fanout limit
 +  logic [2:0][3:0] quality_value;
 +
-+  always_ff @(posedge clk or negedge rst_leaf_n[4]) begin
-+    if (!rst_leaf_n[4]) begin
-+      quality_value <= '0;
-+    end else if (quality_access && command_write) begin
-+      quality_value <= {command_data[19:16], command_data[11:8], command_data[3:0]};
++  for (genvar index = 0; index < 3; index++) begin : gen_quality
++    always_ff @(posedge clk or negedge rst_leaf_n[index + 3]) begin
++      if (!rst_leaf_n[index + 3]) begin
++        quality_value[index] <= 4'd0;
++      end else if (quality_access && command_write) begin
++        quality_value[index] <= command_data[8 * index +: 4];
++      end
 +    end
 +  end
 +
@@ -513,7 +516,7 @@ diff -ruN a/rtl/pt_regs.sv b/rtl/pt_regs.sv
    // Count events and errors, a clear at the same edge winning
    logic [3:0]       counter_clear;
    logic [3:0][1:0]  counter_increment;
-@@ -277,7 +305,7 @@
+@@ -277,7 +308,7 @@
    assign flag_set[STATUS_ALIGN] = (aligns_increment != 2'd0);
    assign flag_set[STATUS_OVERRUN] = overruns_increment;
    assign flag_set[STATUS_OVERFLOW] = (overflows_increment != 2'd0);
@@ -522,7 +525,7 @@ diff -ruN a/rtl/pt_regs.sv b/rtl/pt_regs.sv
    assign flag_clear = (register_access && command_write && select_status) ? command_data[4:1] : 4'd0;
  
    always_ff @(posedge clk or negedge rst_leaf_n[2]) begin
-@@ -325,9 +353,13 @@
+@@ -325,9 +356,13 @@
    logic [31:0] table_value;
    logic        read_register;
    logic        read_table;
@@ -536,7 +539,7 @@ diff -ruN a/rtl/pt_regs.sv b/rtl/pt_regs.sv
    assign answer = register_access | refused | (state == TABLE_READ);
  
    assign table_value[15:0] = ({16{select_table[0]}} & table_read_data[0][15:0])
-@@ -341,7 +373,8 @@
+@@ -341,7 +376,8 @@
  
    always_ff @(posedge clk) begin
      if (answer) begin

@@ -178,3 +178,40 @@ the register block's reset leaf 4, which drove 16 registers and now drives 28
 against the specification's 24. The item stands in ``signoff/pending``. The
 fix is a patch that spreads the flops over leaves 3, 4 and 5 (23 at most),
 followed by another ECO run, which did not fit in this session.
+
+Reset leaves
+------------
+
+The patch now puts each field of ``QUAL_MIN`` on its own reset leaf of the
+register block (leaves 3, 4 and 5). Synthesis gives 16,687 cells, and the
+generator copies 179 gates and removes 60 released ones, so the ``[frozen]``
+exceptions were given the new list; the goals stayed as they were set. The
+ECO ran again with ``make final-quality-cut`` on the same release 1.0 build
+(8 threads, checkout at ba22ef4 with the new patch)::
+
+   patched and routed, extracted
+   slow  setup wns  -0.326 ns  tns   -1.773 ns
+   extracted after repair
+   slow  setup wns   0.076 ns  tns    0.000 ns
+   fast  hold  wns   0.073 ns  tns    0.000 ns
+   SIGNOFF PASS pt_top_quality_cut: 32 passed; not applicable: rebuilt, faults
+
+The last line is the ``--release`` run. The nine own steps passed, among them::
+
+   23  u_regs.u_reset_leaf.g_copy\[3\].copy_q$_DFF_P_ through _24299_
+   PASS every register output drives at most 24 loads
+   antenna_strict pt_top: 0 violations in 31 rules checked, 841 s
+   flat_timing slow: PASS, setup 0.076 ns, hold 0.193 ns
+   flat_timing fast: PASS, setup 1.601 ns, hold 0.037 ns
+
+===================  =========  ==================
+Goal                 Bound      Reset leaves run
+===================  =========  ==================
+``cells_added``      300        245
+``cells_removed``    215        60
+``cells_moved``      0          0
+``nets_rerouted``    1,800      1,050
+===================  =========  ==================
+
+This run was not part of one clean ``make signoff``: that run covered
+release 1.0 and the first patch.

@@ -31,16 +31,16 @@ pt_top,wire_length_um,1.81003e+06
 pt_top_quality_cut,bench_event_cycles,32
 pt_top_quality_cut,bench_traffic_from_ns,334432
 pt_top_quality_cut,bench_traffic_to_ns,377333
-pt_top_quality_cut,cell_area_um2,448297
+pt_top_quality_cut,cell_area_um2,448275
 pt_top_quality_cut,core_area_um2,3.84244e+06
 pt_top_quality_cut,die_area_um2,3.91007e+06
 pt_top_quality_cut,excepted_endpoints,332
 pt_top_quality_cut,exceptions,10
-pt_top_quality_cut,hold_slack_ns,0.073994
+pt_top_quality_cut,hold_slack_ns,0.088794
 pt_top_quality_cut,max_delays_ns,47.5
 pt_top_quality_cut,period_ns,7.5
 pt_top_quality_cut,power_mw,110.602
-pt_top_quality_cut,setup_slack_ns,0.147332
-pt_top_quality_cut,synth_cells,16728
+pt_top_quality_cut,setup_slack_ns,0.158009
+pt_top_quality_cut,synth_cells,16676
 pt_top_quality_cut,timed_endpoints,16566
-pt_top_quality_cut,wire_length_um,1.89277e+06
+pt_top_quality_cut,wire_length_um,1.89241e+06

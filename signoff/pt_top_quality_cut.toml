@@ -86,13 +86,14 @@ except = [
   "*.in_quality*", "*.quality_min*",
   "_17545_", "_17552_", "_17559_", "_17591_", "_17592_", "_17593_", "_17595_", "_17596_",
   "_17597_", "_17598_", "_17650_", "_17653_", "_17654_", "_17661_", "_17663_", "_17666_",
-  "_17667_", "_17674_", "_17675_", "_17678_", "_17679_", "_17686_", "_17687_", "_17690_",
-  "_17691_", "_17698_", "_17758_", "_17766_", "_17773_", "_17776_", "_17777_", "_17778_",
-  "_17779_", "_17780_", "_17781_", "_17788_", "_17789_", "_17790_", "_17799_", "_17806_",
-  "_17808_", "_17809_", "_17811_", "_17812_", "_17813_", "_17814_", "_17815_", "_17822_",
-  "_23520_", "_23521_", "_23522_", "_23928_", "_23929_", "_23930_", "_23931_", "_23932_"
+  "_17667_", "_17674_", "_17675_", "_17678_", "_17679_", "_17686_", "_17687_", "_17688_",
+  "_17689_", "_17690_", "_17691_", "_17698_", "_17758_", "_17766_", "_17773_", "_17775_",
+  "_17776_", "_17777_", "_17778_", "_17779_", "_17780_", "_17781_", "_17788_", "_17789_",
+  "_17790_", "_17799_", "_17806_", "_17807_", "_17808_", "_17809_", "_17810_", "_17811_",
+  "_17812_", "_17813_", "_17814_", "_17815_", "_17822_", "_23520_", "_23521_", "_23522_",
+  "_23928_", "_23929_", "_23931_", "_23932_"
 ]
-reason = "the 24 flops of the quality cut are new sinks of the clock tree, and the 56 released gates that the cut leaves driving nothing are removed (the list that flow/eco_quality_cut.py reports)"
+reason = "the 24 flops of the quality cut are new sinks of the clock tree, and the 60 released gates that the cut leaves driving nothing are removed (the list that flow/eco_quality_cut.py reports)"
 
 # Size of the change, set from the first patch of the synthesized netlists: 178 gates
 # copied and 24 flops, 12 tie cells, 12 port buffers and 12 edge diodes added (238), and
