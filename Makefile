@@ -245,13 +245,36 @@ test-own:
 	@echo "Four-state simulation after reset"
 	@scripts/four_state.sh rtl
 
-# Equivalence proofs of the mutants that the top's ports do not show, outside CI.
-# Each entry is SETUP[:PATCH] of tests/mutants; the target fails unless every proof passes.
-MUTANT_PROOFS ?= tile_outer_match output_index_mask cal_read_enable
+# Equivalence proofs of the mutants that the top's ports do not show, and the proof of the
+# BUSY rule that the calibration proof assumes, outside CI. Each entry is SETUP[:PATCH] of tests/mutants; the target fails unless every proof passes.
+MUTANT_PROOFS ?= tile_outer_match output_index_mask cal_read_enable busy_rule
 .PHONY: prove-mutants
 prove-mutants:
 	@echo "Mutant proofs: $(MUTANT_PROOFS)"
 	@MUTANT_BUILD=$(BUILD)/mutants scripts/prove_mutants.sh $(MUTANT_PROOFS)
+
+# The kit's density rules on the final GDS of the tile, the top and the ECO top, outside
+# make signoff and CI. Nothing is rebuilt: a missing GDS fails. Minimum densities are left
+# to the chip's fill and listed; a rule that fill cannot repair fails (scripts/density.sh).
+DENSITY := $(BUILD)/ownchecks/density
+.PHONY: density check-density-script
+density:
+	@failed=0; \
+	scripts/density.sh $(TILE)/6_final.gds pt_tile $(DENSITY)/pt_tile 4 || failed=$$((failed + 1)); \
+	scripts/density.sh $(TOP)/6_final.gds pt_top $(DENSITY)/pt_top 4 || failed=$$((failed + 1)); \
+	scripts/density.sh $(QC_TOP)/6_final.gds pt_top $(DENSITY)/pt_top_quality_cut 4 || failed=$$((failed + 1)); \
+	echo "density: $$failed of 3 layouts failed"; exit $$failed
+
+# Show that the density check fails on a layout with a solid Metal2 plate
+check-density-script:
+	@mkdir -p $(DENSITY)/bad
+	@python3 tests/cases/density_bad.py $(DENSITY)/bad/density_bad.gds
+	@echo "density.sh must fail on rule M2.k of $(DENSITY)/bad/density_bad.gds"
+	@if scripts/density.sh $(DENSITY)/bad/density_bad.gds density_bad $(DENSITY)/bad 2 \
+	  | tee $(DENSITY)/bad/run.log; then echo "not caught"; exit 1; fi
+	@grep -q "M2.k: 1 (FAIL" $(DENSITY)/bad/run.log \
+	  || { echo "density.sh failed, but not on M2.k"; exit 1; }
+	@echo "density.sh caught M2.k"
 
 # Sign-off of every level from a clean checkout, then the project's own checks, for
 # release 1.0 and then for release 1.1, the quality cut made as an ECO on the routed top.

@@ -714,12 +714,12 @@ Mutant                         Patch                   Outcome      Test or proo
 =============================  ======================  ===========  ==============================================
 state code at ``TABLE_READ``   ``regs_done_code``      caught       ``regmap`` run, access edges
 seed 2 outer-index select      ``tile_outer_match``    proved       ``tile_outer_match``, ``output_index_mask``
-calibration read enable        ``cal_read_enable``     proved (1)   ``cal_read_enable``
+calibration read enable        ``cal_read_enable``     proved (1)   ``cal_read_enable``, ``busy_rule``
 request synchronizer reset     ``request_sync_reset``  caught       ``reset`` run, pending access
 =============================  ======================  ===========  ==============================================
 
-(1) Under the BUSY rule of the interface, as described below. The patches are
-in ``tests/mutants``.
+(1) Under the BUSY rule of the interface, which ``busy_rule`` proves on the
+top, as described below. The patches are in ``tests/mutants``.
 
 The state-code mutant inverts bit 2 of the default code of the register
 block's state multiplexer, so ``DONE`` (110) becomes ``CHECK`` (010). The
@@ -757,6 +757,23 @@ core reset intervenes, which covers the output stage's reads. The ``stop``
 run tests that rule at the ports. Without the assumption, the proof fails at
 ``trk_data``.
 
+The BUSY rule is proved on the top by ``busy_rule``, which holds the whole
+``pt_top`` with its RTL unchanged. At every core edge it checks that BUSY is
+1 whenever tile 0 has given a candidate in the last 14 edges, unless a core
+reset has reached the register block since then. BUSY, tile 0's candidate
+valid and the core reset are taken at the inputs of the register block and
+the output stage, where the calibration proof assumes them. Every input of
+the top is free in every step, ``clk_reg`` and the register port among them,
+and the read data of every SRAM is free in every cycle. No register starts
+at a known value. The core reset is held for its minimum of four edges and is
+free afterwards, and the check begins at edge 4, once that reset has passed
+the reset tree. PDR proves it in 6 to 13 minutes. With the drain count loaded
+three edges short (``make prove-mutants
+MUTANT_PROOFS=busy_rule:busy_short.patch``) it fails with an accepted event
+whose BUSY falls 11 edges after tile 0's last candidate. The proof covers
+``LANES`` = 2 in functional mode. It is made at the internal signals, so that
+it joins ``cal_read_enable`` by argument, not as one proof.
+
 The synchronizer mutant leaves the first stage of the core's request
 synchronizer out of reset. When the request is up as the core leaves reset,
 the mutated block executes and acknowledges the access one core edge earlier.
@@ -776,10 +793,10 @@ proved mutants as survivors, within its bars.
 
 You run a patch against the top bench with ``scripts/mutant_bench.sh PATCH``,
 which applies it to a copy of the RTL under ``build/mutants`` and runs every
-bench run. ``make prove-mutants`` runs the three proofs outside CI. Each
-miter holds the original and the mutated module side by side, with their
-inputs launched from registers, the core reset held for its minimum of four
-edges and free afterwards, and every register starting at 0. ABC merges the
+bench run. ``make prove-mutants`` runs the four proofs outside CI. Each
+of the three miters holds the original and the mutated module side by side,
+with their inputs launched from registers, the core reset held for its
+minimum of four edges and free afterwards, and every register starting at 0. ABC merges the
 state that the two copies share (``scorr``) and proves the rest by PDR. The
 SRAM word read is left free in every cycle and is the same for both copies.
 The target fails if any proof fails or ends without a result, which you can

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Equivalence proofs of mutants that the ports do not show
+# Equivalence proofs of mutants that the ports do not show, and proofs of the rules they assume
 
 set -u
 cd "$(dirname "$0")/.."
