@@ -232,6 +232,13 @@ the obstructions.
 Plan no chip routing over the block, because it uses every layer up to
 TopMetal2. Connect the chip grid to the TopMetal2 supply pins.
 
+The block carries no metal fill, so the chip's fill must bring it to the
+kit's minimum densities. Over the whole top, the layout of the release run
+has Activ at 33.1%, Metal1 at 26.5%, Metal2 to Metal4 at 11 to 14%, Metal5
+at 30.3% and each top metal at 5.8%, against minimums of 35% (25% for the top
+metals). No layer is over its maximum. ``make density`` gives the figures of
+each level (``runs/density.rst``).
+
 Release 1.1 is an ECO on the routed top of release 1.0. Its sign-off
 configuration holds the ports, pins, pin order and outline to those of
 release 1.0, and the ECO leaves the power grid as it is, so the table above

@@ -130,7 +130,23 @@ CI part (lock, design, bench, coverage,      pass
 mutants) on the patched copy
 ===========================================  ===========================================
 
-That last ECO run was not part of one clean ``make signoff``.
+The release run of release 1.1 then repeated it all in one clean run.
+``make signoff`` with ``THREADS=8`` ran from a fresh checkout of a6c6bb7
+with an empty ``build/`` and took 142 minutes:
+
+===========================================  ===========================================
+Run                                          Result
+===========================================  ===========================================
+``signoff run signoff/pt_tile.toml``         SIGNOFF PASS pt_tile: 28 passed
+``signoff run signoff/pt_top.toml``          SIGNOFF PASS pt_top: 30 passed
+``signoff run ... pt_top_quality_cut.toml``  SIGNOFF PASS pt_top_quality_cut: 31 passed
+the project's steps on both tops             0 failed
+``signoff run ... --release``, own folder    SIGNOFF PASS pt_top_quality_cut: 32 passed
+``make handoff``                             every view built and read back
+===========================================  ===========================================
+
+Each figure that the three runs wrote to ``runs/signoff.csv`` equals the one
+committed before the run. Release 1.1 is the build inputs of a6c6bb7.
 
 Main figures
 ------------
@@ -155,6 +171,14 @@ antenna deck found no violation on its GDS.
 Open items
 ----------
 
-- The last ECO run of release 1.1 was not part of one clean ``make
-  signoff``.
-- The items of release 1.0 above still stand.
+- The patch was checked by its own proof, by ``signoff`` and by the bench
+  in gate simulation; it was not reviewed by hand gate by gate.
+- The items of release 1.0 above still stand, with the changes below.
+- The BUSY rule that the calibration mutant's proof assumes is now proved on
+  the top by ``busy_rule`` (*Specification*, section on mutants). The two
+  proofs are joined by argument, not as one proof.
+- ``make density`` runs the kit's density rules on the three GDS. Both
+  levels miss minimum densities only, which the chip's fill must raise
+  (``runs/density.rst``).
+- The top's final report lists a second ECO buffer over the fanout limit,
+  ``wire9763`` with 11 loads, 8 of them antenna diodes, in both tops.

@@ -35,6 +35,5 @@ release run both levels pass:
    antenna_strict pt_tile: 0 violations in 31 rules checked, 148 s
    antenna_strict pt_top: 0 violations in 31 rules checked, 564 s
 
-The density rules of the kit's DRC deck are not run. They judge the fill of a
-whole chip, and a block without its own fill pattern would fail them by
-construction; chip integration runs them on the merged layout.
+The density rules of the kit's deck are run by ``make density``, outside
+``make signoff`` (``runs/density.rst``).

@@ -79,6 +79,8 @@ What the run leaves open
   because antenna diodes count as capacitance and not as fanout, and passes.
   ``repair_design`` does not apply the Liberty's ``default_max_fanout`` of 8;
   a ``set_max_fanout 8`` in the ECO session was not tried on a full run.
+- The same report lists ``wire9763/X`` with 11 loads, 8 of them antenna
+  diodes, which sign-off passes for the same reason.
 - The hand-off views and the cloned-register figures were made on this
   build afterwards (``doc/integration.rst``, ``cloned_registers.rst``).
 

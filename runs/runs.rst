@@ -39,6 +39,9 @@ qc-T7         pt_top   ECO           -0.766  -1.940  +0.059  --               0 
 qc-R1         pt_top   ECO repair    -0.225  -0.225  +0.059  -0.766 / -0.225  0         0    --       ``quality_cut.rst``
 qc-R2         pt_top   ECO repair    +0.115  0       +0.059  -0.766 / +0.115  0         0    --       ``quality_cut.rst``
 qc-T8         pt_top   sign-off      +0.147  0       +0.074  -0.508 / +0.058  0         0    448,297  ``quality_cut.rst``
-release-1.1   pt_top   sign-off      +0.147  0       +0.074  -0.508 / +0.058  0         0    448,297  ``quality_cut.rst``
+qc-release-1  pt_top   sign-off      +0.147  0       +0.074  -0.508 / +0.058  0         0    448,297  ``quality_cut.rst``
 reset-leaves  pt_top   sign-off      +0.158  0       +0.089  -0.326 / +0.076  0         0    448,275  ``quality_cut.rst``
+qc-release-2  pt_tile  sign-off      +1.466  0       +0.046  --               0         0    312,059  ``quality_cut.rst``
+qc-release-2  pt_top   sign-off      +0.345  0       +0.091  +0.026 / -0.400  0         0    444,998  ``quality_cut.rst``
+qc-release-2  pt_top   ECO signoff   +0.158  0       +0.089  -0.326 / +0.076  0         0    448,275  ``quality_cut.rst``
 ============  =======  ============  ======  ======  ======  ===============  ========  ===  =======  ========================
