@@ -212,7 +212,7 @@ cloned-registers:
 
 # Continuous-integration test
 # Model tests, the tile at every LANES value, sign-off of the sources and benches with coverage and
-# mutants (release 1.1's top on the patched copy too), the tile flow through placement with its
+# mutants, the tile flow through placement with its
 # checks, and the early sign-off of both levels.
 .PHONY: test test-model test-lanes test-signoff test-early test-own
 test: test-model test-lanes test-signoff ci-flow test-early test-own
@@ -230,11 +230,6 @@ test-signoff:
 	@echo "Sign-off of sources and benches"
 	@signoff run signoff/pt_tile.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci_signoff_pt_tile
 	@signoff run signoff/pt_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci_signoff_pt_top
-	@$(MAKE) --no-print-directory quality-cut-source
-	@echo "Model tests of release 1.1, on the patched copy"
-	@cd $(QC_SOURCE)/model && python3 -m pytest -q -p no:cacheprovider
-	@signoff run signoff/pt_top_quality_cut.toml --only lock,design,bench,coverage,mutants \
-	  --out $(BUILD)/ci_signoff_pt_top_quality_cut
 
 test-early: $(TILE)/6_place.odb $(EARLY_VIEWS) $(TOP)/1_synth.v
 	@echo "Early sign-off: the tile on its placed database, the top on its synthesized netlist"
@@ -262,8 +257,7 @@ density:
 	@failed=0; \
 	scripts/density.sh $(TILE)/6_final.gds pt_tile $(DENSITY)/pt_tile 4 || failed=$$((failed + 1)); \
 	scripts/density.sh $(TOP)/6_final.gds pt_top $(DENSITY)/pt_top 4 || failed=$$((failed + 1)); \
-	scripts/density.sh $(QC_TOP)/6_final.gds pt_top $(DENSITY)/pt_top_quality_cut 4 || failed=$$((failed + 1)); \
-	echo "density: $$failed of 3 layouts failed"; exit $$failed
+	echo "density: $$failed of 2 layouts failed"; exit $$failed
 
 # Show that the density check fails on a layout with a solid Metal2 plate
 check-density-script:
@@ -276,10 +270,7 @@ check-density-script:
 	  || { echo "density.sh failed, but not on M2.k"; exit 1; }
 	@echo "density.sh caught M2.k"
 
-# Sign-off of every level from a clean checkout, then the project's own checks, for
-# release 1.0 and then for release 1.1, the quality cut made as an ECO on the routed top.
-# The list expands when the recipe runs, because flow/quality_cut.mk, included below,
-# names the ECO's folders.
+# Sign-off of every level from a clean checkout, then the project's own checks.
 # The tile's sign-off runs beside the top's back end. Every step runs, and the target fails
 # at the end if any step failed.
 .PHONY: signoff
@@ -300,17 +291,8 @@ SIGNOFF_STEPS = \
   "scripts/clock_tree.tcl $(TOP)/6_final.v $(TILE)/6_final.v $(BUILD)/signoff_pt_top/parasitics $(BUILD)/signoff_pt_tile/parasitics $(BUILD)/ownchecks/clock_tree" \
   "scripts/output_rank.sh $(TOP)/1_synth.v $(BUILD)/ownchecks/output_rank" \
   "scripts/antenna_strict.sh $(TILE)/6_final.gds pt_tile $(BUILD)/ownchecks/antenna/pt_tile 4" \
-  "scripts/antenna_strict.sh $(TOP)/6_final.gds pt_top $(BUILD)/ownchecks/antenna/pt_top 8" \
-  "$(MAKE) signoff-quality-cut" \
-  "FOUR_STATE_WORK=$(BUILD)/ownchecks/quality_cut/four_state scripts/four_state.sh netlist $(TILE)/6_final.v $(QC_TOP)/6_final.v" \
-  "SCAN_SHIFT_WORK=$(BUILD)/ownchecks/quality_cut/scan_shift scripts/scan_shift.sh pt_top $(QC_TOP)/6_final.v $(TILE)/6_final.v" \
-  "$(MAKE) check-scan-script SCAN_NETLIST=$(QC_TOP)/6_final.v" \
-  "scripts/check_floorplan.tcl pt_top $(QC_TOP)/6_final.odb" \
-  "scripts/reg_fanout.tcl $(QC_TOP)/6_final.odb" \
-  "scripts/flat_timing.tcl $(QC_TOP)/6_final.v $(TILE)/6_final.v $(BUILD)/signoff_pt_top_quality_cut/parasitics $(BUILD)/signoff_pt_tile/parasitics" \
-  "scripts/clock_tree.tcl $(QC_TOP)/6_final.v $(TILE)/6_final.v $(BUILD)/signoff_pt_top_quality_cut/parasitics $(BUILD)/signoff_pt_tile/parasitics $(BUILD)/ownchecks/quality_cut/clock_tree" \
-  "scripts/output_rank.sh $(QC_TOP)/1_synth.v $(BUILD)/ownchecks/quality_cut/output_rank" \
-  "scripts/antenna_strict.sh $(QC_TOP)/6_final.gds pt_top $(BUILD)/ownchecks/quality_cut/antenna 8"
+  "$(MAKE) check-scan-script" \
+  "scripts/antenna_strict.sh $(TOP)/6_final.gds pt_top $(BUILD)/ownchecks/antenna/pt_top 8"
 
 signoff:
 	@failed=0; for step in $(SIGNOFF_STEPS); do \
@@ -321,4 +303,3 @@ signoff:
 
 include flow/backend.mk
 include flow/handoff.mk
-include flow/quality_cut.mk

@@ -66,7 +66,8 @@
       "+test=stop",
       "+test=regmap",
       "+test=reset",
-      "+test=rank"
+      "+test=rank",
+      "+test=quality"
     ]
   },
   "spec": "doc/spec.rst",

@@ -672,7 +672,7 @@ top        ``reset``            each reset alone and together, at the minimum
                                 each reset ends
 top        ``rank``             chi ties across tiles, absent candidates,
                                 calibration addresses
-top        ``quality``          release 1.1 only: every quality value against
+top        ``quality``          every quality value against
                                 thresholds 0, 1, 8 and 15 on each layer, cut
                                 segments after a separator, an event with every
                                 segment cut, kept segments behind cut ones, a
@@ -814,24 +814,11 @@ Release 1.1
 
 The segment finders now mark poor segments with a low quality field, and
 release 1.1 adds the segment quality cut, which drops them per superlayer
-(*Interface*, section Quality cut). It is made as a functional ECO on the
-routed top of release 1.0. The tile is not touched, and release 1.1 places
-release 1.0's routed tile through the same views. The review of the change is
-kept in the *Design review*, rows 12 to 17.
-
-Sources
-~~~~~~~
-
-The released RTL, benches, model and constraints stay as they are, so that
-``make`` still rebuilds release 1.0 and its routed top, which is where the ECO
-starts. The change to the RTL, the model and its tests, the top bench and the
-generator of the top's cases is one patch, ``eco/quality_cut.patch``.
-``make quality-cut-source`` applies it to a copy under
-``build/quality_cut/src`` and generates the top's cases again from the patched
-model. The target fails if any case of release 1.0 comes out different, so
-the released runs hold the patched RTL to the same vectors. The ``regmap`` run
-is the one released run whose checks the patch changes, because it treated
-``0x000B`` as unmapped.
+(*Interface*, section Quality cut). Release 1.1 made it as a functional ECO on
+the routed top of release 1.0 and rebuilds from its own commit. From release
+1.2 on, the cut is part of the RTL, the model, the top bench and the top's
+cases, and the top is built from them like any other change. The review of
+the change is kept in the *Design review*, rows 12 to 17.
 
 =================  ============================================================
 RTL unit           Change
@@ -847,83 +834,7 @@ RTL unit           Change
 
 The change adds 24 flip-flops (12 capture and 12 ``QUAL_MIN`` bits), three
 4-bit comparators, the decode and the read-back. Nothing behind the alignment
-buffers changes.
-
-ECO flow
-~~~~~~~~
-
-The ECO starts from the released routed database of the top, and make runs
-the steps below in order.
-
-1. ``make synth-quality-cut`` synthesizes the patched RTL with the released
-   synthesis script and the routed tile's views.
-2. ``flow/eco_quality_cut.py`` compares that netlist with the released routed
-   netlist. It pairs the registers and macros by name and proves by SAT which
-   of their inputs now compute something else. It fails if any output port
-   changes. For each changed end point it copies the fan-in cone from the
-   synthesized netlist, reusing every released net that it proves equal to a
-   net of the cone, and lists the released gates that are left driving
-   nothing. An end point behind a buffer that drives it alone moves back to
-   that buffer's input. This is how the write data bit 31 of each alignment
-   buffer, an SRAM input behind its ``sram_pin_buffer``, gets its new gate
-   ahead of the pin buffer.
-3. ``make eco-quality-cut`` runs ``flow/eco_quality_cut.tcl`` on the routed
-   database. It creates the copied gates, ties constant pins, moves the
-   changed end points to their new cones and removes the dead gates. Each of
-   the 12 newly read ports gets a port buffer and an edge antenna diode, as
-   the released flow gives every read input. The new cells go into free
-   sites, with every released cell kept in place.
-4. The same script makes the 24 new flops directly as the released scan flop
-   (``sg13g2_sdfrbpq_1``), because the synthesized netlist holds plain flops
-   and scan replacement cannot run once the grid is built. Each flop takes
-   its clock from the nearest ``clk_core`` leaf net with room for a sink,
-   its scan enable from the nearest net of the ``scan_en`` tree with room for
-   a load, and its place in the chain of the nearest released flop of the
-   same clock. The block keeps its 17 chains.
-5. Repair of slew, capacitance, fanout, setup and hold is limited to the new
-   and changed nets. Released cells that repair resizes get their masters
-   back. Only the touched nets are routed again, globally and in detail, and
-   their antennas are repaired.
-6. ``flow/eco_quality_cut_repair.tcl`` times the routed result on its own
-   extraction and repairs setup and hold once more, with every released cell
-   held, because placement estimates read the new nets up to 1 ns faster
-   than the extraction. It routes the nets that it changes again.
-7. ``make final-quality-cut`` adds fill and writes the database, netlist,
-   parasitics and GDS with the released final step, and a picture of the top
-   with the added cells highlighted.
-
-Sign-off
-~~~~~~~~
-
-Release 1.1 has its own sign-off configuration,
-``signoff/pt_top_quality_cut.toml``. It includes the locked limits of the top
-unchanged, reads the patched sources, bench and model, and runs the bench with
-``test=quality`` beside the released runs. Bits [28:25] of the segment ports
-are no longer on its list of unread inputs. Its ``[frozen]`` table starts from
-release 1.0's routed database and keeps the ports, pins, pin order, outline,
-placement and clock tree. Its goals bound the size of the change.
-
-=================  =====  ====================================================
-Goal               Bound  Derivation
-=================  =====  ====================================================
-``cells_added``    300    238 cells from the patch of the synthesized netlists
-                          (178 copied gates, 24 flops, 12 ties, 12 port
-                          buffers, 12 diodes), plus a quarter for repair
-                          buffers
-``cells_removed``  215    170 released gates left driving nothing, plus a
-                          quarter
-``cells_moved``    0      no released cell moves
-``nets_rerouted``  1,800  about three nets for each of the 300 added cells,
-                          doubled for the neighbours that detailed routing
-                          moves
-=================  =====  ====================================================
-
-``make signoff`` rebuilds release 1.0, signs off ``pt_tile`` and ``pt_top``,
-then runs the ECO and ``signoff`` on its result, followed by the project's own
-checks on the ECO top: the four-state and scan shift simulations of its final
-netlist, ``make check-scan-script`` on that netlist, the floorplan and fanout
-checks, flat timing, the clock tree report, the output stage's rank test and
-the stricter antenna deck on its GDS. ``make handoff`` builds the ECO top's
-views beside those of release 1.0. In CI, ``make test`` runs the ``lock``,
-``design``, ``bench``, ``coverage`` and ``mutants`` checks of the ECO
-configuration on the patched copy.
+buffers changes. The top's cases of release 1.0 come out of the patched model
+unchanged, and the ``regmap`` run is the one earlier run whose checks the cut
+changes, because it treated ``0x000B`` as unmapped. Bits [28:25] of the
+segment ports are no longer on the top's list of unread inputs.

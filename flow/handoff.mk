@@ -116,20 +116,10 @@ $(eval $(call handoff_level,pt_top,$(foreach corner,$(VIEWS),$(HANDOFF)/pt_tile/
 handoff-tile: $(HANDOFF)/pt_tile/checks.rpt
 handoff-top: $(HANDOFF)/pt_top/checks.rpt
 
-# Release 1.1: the top with the quality cut, on the same tile views
-QC_HANDOFF := $(BUILD)/quality_cut/handoff
-.PHONY: handoff-quality-cut
-handoff-quality-cut: handoff-tile
-	@mkdir -p $(QC_HANDOFF)
-	@ln -sfn ../../handoff/pt_tile $(QC_HANDOFF)/pt_tile
-	@$(MAKE) --no-print-directory handoff-top BUILD=$(BUILD)/quality_cut HANDOFF=$(QC_HANDOFF)
-
-handoff: handoff-tile handoff-top handoff-quality-cut
+handoff: handoff-tile handoff-top
 	@cd $(HANDOFF) && find pt_tile pt_top -type f \( -name '*.gds' -o -name '*.lef' -o -name '*.lib' -o -name '*.v' \
 	  -o -name '*.spef' -o -name '*.sdc' -o -name '*.insertion' \) -not -path '*/checks/*' | sort
-	@cd $(QC_HANDOFF) && find pt_top -type f \( -name '*.gds' -o -name '*.lef' -o -name '*.lib' -o -name '*.v' \
-	  -o -name '*.spef' -o -name '*.sdc' -o -name '*.insertion' \) -not -path '*/checks/*' | sed 's|^|quality_cut/|' | sort
-	@echo "handoff: both levels of release 1.0 and the top of release 1.1 built and read back"
+	@echo "handoff: both levels built and read back"
 
 # Show that each read-back check fails on a bad copy of one of the tile's views. The
 # timing cases link the good netlist, parasitics and constraints beside the bad view.

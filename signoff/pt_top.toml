@@ -30,6 +30,9 @@ name = "pt_tile"
 lef = "$tile_views/pt_tile.lef"
 gds = "build/pt_tile/6_final.gds"
 lib = { slow = "$tile_views/pt_tile_slow.lib", typical = "$tile_views/pt_tile_typ.lib", fast = "$tile_views/pt_tile_fast.lib" }
+# The tile's own sign-off, as make signoff-tile writes it, so that a run of the top with
+# its --out anywhere finds it
+report = "build/signoff_pt_tile/report.json"
 
 [[crossing]]
 scheme = "reset"
@@ -55,8 +58,8 @@ reason = "reserved bit of the track word, 0 by the interface"
 
 [[allow]]
 what = "unread_input"
-names = ["seg_inner_data[24]", "seg_inner_data[25]", "seg_inner_data[26]", "seg_inner_data[27]", "seg_inner_data[28]", "seg_inner_data[30]", "seg_inner_data[31]", "seg_middle_data[24]", "seg_middle_data[25]", "seg_middle_data[26]", "seg_middle_data[27]", "seg_middle_data[28]", "seg_middle_data[30]", "seg_middle_data[31]", "seg_outer_data[24]", "seg_outer_data[25]", "seg_outer_data[26]", "seg_outer_data[27]", "seg_outer_data[28]", "seg_outer_data[30]", "seg_outer_data[31]"]
-reason = "the left-right bit, the quality field and the reserved bits of the segment word are carried by the finders but not used by the momentum stage"
+names = ["seg_inner_data[24]", "seg_inner_data[30]", "seg_inner_data[31]", "seg_middle_data[24]", "seg_middle_data[30]", "seg_middle_data[31]", "seg_outer_data[24]", "seg_outer_data[30]", "seg_outer_data[31]"]
+reason = "the left-right bit and the reserved bits of the segment word are carried by the finders but not used by the momentum stage"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -33,6 +33,7 @@ ADDR_CTRL = 0x0001
 ADDR_STATUS = 0x0002
 ADDR_COUNTERS = {"events": 0x0004, "overruns": 0x0005, "aligns": 0x0006, "overflows": 0x0007}
 ADDR_DEPTH = (0x0008, 0x0009, 0x000A)
+ADDR_QUAL_MIN = 0x000B
 ADDR_OFFSET = (0x0100, 0x0200, 0x0300)
 ADDR_CAL = 0x0400
 STATUS_BITS = {"busy": 0x01, "align": 0x02, "overrun": 0x04, "overflow": 0x08, "config": 0x10}
@@ -41,6 +42,11 @@ STATUS_BITS = {"busy": 0x01, "align": 0x02, "overrun": 0x04, "overflow": 0x08, "
 OP_WRITE = 1
 OP_READ = 2
 AFTER_PLAYBACK = 0xFFFFF
+
+
+def with_quality(word, quality):
+    """Return a segment word with its quality field replaced."""
+    return word & ~(0xF << 25) | quality << 25
 
 
 def sector_range(sector):
@@ -64,6 +70,7 @@ class Case:
         self.running = True
         self.load_all = False
         self.offset_rule = None
+        self.qual_min = None
 
     # Words
 
@@ -74,6 +81,9 @@ class Case:
 
     def separator(self):
         return self.rng.getrandbits(32) & ~(1 << 29)
+
+    def graded(self, phi, slope, quality):
+        return with_quality(self.segment(phi, slope), quality)
 
     def put(self, stream, edge, word):
         if edge in self.aligned[stream]:
@@ -208,7 +218,8 @@ class Case:
         """Run the model on what the bench will load."""
         offsets = [[word or 0 for word in table] for table in self.offsets]
         cal = [word or 0 for word in self.cal]
-        model = top.TopModel(LANES, depths=self.depths, offsets=offsets, cal=cal)
+        model = top.TopModel(LANES, depths=self.depths, offsets=offsets, cal=cal,
+                             qual_min=self.qual_min or (0, 0, 0))
         self.stim = self.stimulus()
         self.result = model.run(self.stim, control=self.control, running=self.running)
         return self.result
@@ -246,6 +257,8 @@ class Case:
     def config(self):
         """Set-up writes: depths, then every table entry that is used."""
         lines = [(ADDR_DEPTH[stream], self.depths[stream]) for stream in range(3)]
+        if self.qual_min is not None:
+            lines.append((ADDR_QUAL_MIN, top.quality_word(self.qual_min)))
         for stream in range(3):
             for cell, word in enumerate(self.offsets[stream]):
                 if word is not None:
@@ -590,6 +603,207 @@ def reset(seed):
     return case
 
 
+def graded_event(case, close):
+    """Add one event of four tracks per sector, each layer carrying every quality value once."""
+    streams = [[] for _ in range(3)]
+    for sector in range(SECTORS):
+        for track in [case.track(sector) for _ in range(4)]:
+            for stream in range(3):
+                streams[stream].append(track[stream])
+    for stream, segments in enumerate(streams):
+        qualities = list(range(16))
+        case.rng.shuffle(qualities)
+        segments = [with_quality(word, quality) for word, quality in zip(segments, qualities)]
+        case.rng.shuffle(segments)
+        case.place(stream, close + 1, close + EVENT_CYCLES - 1, segments)
+    case.separators(close + EVENT_CYCLES)
+    return close + EVENT_CYCLES
+
+
+def restart(case, close, thresholds, previous=None):
+    """Stop after the last close, write QUAL_MIN while that event drains, read it back, start again."""
+    stop_edge = close + 1
+    busy_end = close + LAST_TRACK
+    word = top.quality_word(thresholds)
+    case.timed_write(stop_edge, ADDR_CTRL, 0, ("run", 0))
+
+    # The first access after the stop waits until BUSY falls
+    if previous is not None:
+        case.op(OP_READ, ADDR_QUAL_MIN, top.quality_word(previous), 0, busy_end + 1)
+        case.op(OP_WRITE, ADDR_QUAL_MIN, word, 0)
+    else:
+        case.op(OP_WRITE, ADDR_QUAL_MIN, word, 0, busy_end + 1)
+    case.control.append((stop_edge + ACCESS_DELAY, "qual", word))
+    case.op(OP_READ, ADDR_QUAL_MIN, word, 0)
+
+    # Start after the accesses above; the first separator after the fill mask is discarded
+    start = busy_end + 160
+    case.timed_write(start, ADDR_CTRL, 1, ("run", 1))
+    close = start + ACCESS_WINDOW[1] + max(case.depths) + FEEDER_DELAY + 8
+    case.separators(close)
+    return close
+
+
+def quality(seed):
+    """Segment quality cut against thresholds 0, 1, 8 and 15 on every layer."""
+    case = Case("quality", seed, (6, 13, 4))
+    steps = (0, 1, 8, 15)
+    phases = [(steps[phase], steps[(phase + 3) % 4], steps[(phase + 2) % 4]) for phase in range(4)]
+    case.qual_min = phases[0]
+    marks = {}
+
+    def raw(sector, position, slope, quality):
+        return case.graded(-8192 + 4096 * sector + position, slope, quality)
+
+    def track_words(sector, qualities):
+        return [with_quality(word, quality) for word, quality in zip(case.track(sector), qualities)]
+
+    close = first_edge(case)
+    case.separators(close)
+
+    # Thresholds 0, 15, 8: a fifth middle behind a cut one, and cut middles after their separator
+    close = graded_event(case, close)
+    start = close
+    tracks = [track_words(1, (case.rng.randint(0, 15), 15, case.rng.randint(8, 15))) for _ in range(4)]
+    case.put(1, start + 2, raw(1, 2000, 0, 14))
+    for index, (inner, middle, outer) in enumerate(tracks):
+        case.put(0, start + 4 + 3 * index, inner)
+        case.put(1, start + 3 + 3 * index, middle)
+        case.put(2, start + 5 + 3 * index, outer)
+    case.separators(start + 20, (1,))
+    case.put(1, start + 21, raw(2, 1500, 10, 0))
+    close = start + EVENT_CYCLES
+    case.put(1, close, raw(3, 2500, -10, 14))
+    case.separators(close, (0, 2))
+    marks["fifth middle"] = close
+    close = close_after(case, close, gap=EVENT_CYCLES + 4)
+
+    # Thresholds 1, 0, 15: a refused write with RUN 1, then cut outers and one kept inner after
+    # their separators, the inner an alignment error
+    close = restart(case, close, phases[1])
+    case.timed_write(close + 1, ADDR_QUAL_MIN, 0x000F0F0F, ("qual", 0x000F0F0F))
+    case.op(OP_READ, ADDR_QUAL_MIN, 0, 0)
+    close = graded_event(case, close)
+    start = close
+    case.event(start + 1, start + 18, closes=(0, 2))
+    case.put(0, start + 19, raw(1, 900, 5, 1))
+    case.put(2, start + 19, raw(0, 800, 0, 14))
+    case.put(2, start + 20, raw(3, 700, 0, 0))
+    close = start + EVENT_CYCLES
+    case.separators(close, (1,))
+    close = close_after(case, close, gap=EVENT_CYCLES + 8)
+    close = graded_event(case, close)
+
+    # Thresholds 8, 1, 0: kept inners behind cut ones take indices from 0, and a fifth kept
+    # inner among cut ones overflows
+    close = restart(case, close, phases[2], previous=phases[1])
+    start = close
+    inner, middle, outer = track_words(0, (12, 1, 0))
+    case.put(0, start + 2, raw(0, 1000, 300, 3))
+    case.put(0, start + 3, inner)
+    case.put(1, start + 3, middle)
+    case.put(2, start + 3, outer)
+    tracks = [track_words(2, (8 + index, case.rng.randint(1, 15), case.rng.randint(0, 15)))
+              for index in range(4)]
+    case.put(0, start + 5, raw(2, 2000, 0, 2))
+    for index, (inner, middle, outer) in enumerate(tracks):
+        case.put(0, start + 6 + index, inner)
+        case.put(1, start + 6 + index, middle)
+        case.put(2, start + 6 + index, outer)
+    for index, quality_value in enumerate((2, 9, 9, 3, 9, 9, 15)):
+        case.put(0, start + 12 + index, raw(3, 300 + 400 * index, 0, quality_value))
+    for index, quality_value in enumerate((0, 1, 0, 1, 1, 1)):
+        case.put(1, start + 12 + index, raw(3, 500 + 400 * index, 0, quality_value))
+    close = start + EVENT_CYCLES
+    case.separators(close)
+    marks["inner indices"] = close
+    close = graded_event(case, close)
+    close = close_after(case, close)
+
+    # Thresholds 15, 8, 1: an event with every segment cut, separators with quality 0
+    close = restart(case, close, phases[3])
+    start = close
+    for stream, threshold in enumerate(phases[3]):
+        segments = [case.noise(sector) for sector in (0, 1, 1, 1, 1, 1, 2, 3, 3)]
+        segments = [with_quality(word, case.rng.randrange(threshold)) for word in segments]
+        case.place(stream, start + 1, start + EVENT_CYCLES - 1, segments)
+    close = start + EVENT_CYCLES
+    for stream in range(3):
+        case.put(stream, close, case.separator() & ~(0xF << 25))
+    marks["all cut"] = close
+
+    # Two cut and five kept segments of every sector and layer, so that each of them overflows once
+    start = close
+    for stream, threshold in enumerate(phases[3]):
+        segments = []
+        for sector in range(SECTORS):
+            qualities = [case.rng.randrange(threshold) for _ in range(2)]
+            qualities += [case.rng.randint(threshold, 15) for _ in range(5)]
+            segments += [with_quality(case.noise(sector), quality_value) for quality_value in qualities]
+        case.rng.shuffle(segments)
+        case.place(stream, start + 1, start + EVENT_CYCLES - 1, segments)
+    close = start + EVENT_CYCLES
+    case.separators(close)
+    marks["overflows"] = close
+    close = graded_event(case, close)
+    close = close_after(case, close)
+
+    result = case.build()
+    status = case.read_back(result)
+    check_quality(case, result, marks, phases[3])
+
+    # Clear the flags, then writes of 0 and of single fields with RUN 0
+    case.op(OP_WRITE, ADDR_STATUS, status)
+    case.op(OP_READ, ADDR_STATUS, 0)
+    case.op(OP_WRITE, ADDR_CTRL, 0)
+    case.op(OP_READ, ADDR_QUAL_MIN, top.quality_word(phases[3]))
+    for word, expected in ((0x00000000, 0x00000000), (0x00000900, 0x00000900),
+                           (0x000E0000, 0x000E0000), (0x00000007, 0x00000007),
+                           (0xABC5D6E7, 0x00050607)):
+        case.op(OP_WRITE, ADDR_QUAL_MIN, word)
+        case.op(OP_READ, ADDR_QUAL_MIN, expected)
+        case.op(OP_READ, ADDR_STATUS, 0)
+    return case
+
+
+def check_quality(case, result, marks, thresholds):
+    """Fail unless the case shows what it is meant to show."""
+    events = {event.close: event for event in result.events}
+    if not all(event.accepted for event in result.events):
+        raise ValueError("quality: an event was dropped")
+    if result.counters["aligns"] != 1 or result.counters["overflows"] != 1 + 3 * SECTORS:
+        raise ValueError(f"quality: unexpected counters {result.counters}")
+    if events[marks["overflows"]].overflows != 3 * SECTORS:
+        raise ValueError("quality: not one overflow in every sector and layer")
+    if not result.flags["config"] or result.qual_min != thresholds:
+        raise ValueError("quality: the write with RUN 1 was not refused")
+
+    def tracks_of(close):
+        return [words.decode_track(word) for word in events[close].tracks if word]
+
+    fifth = [track for track in tracks_of(marks["fifth middle"]) if track.sector == 1]
+    if sorted(track.middle for track in fifth) != [0, 1, 2, 3]:
+        raise ValueError(f"quality: sector 1 middles {fifth}")
+    indices = tracks_of(marks["inner indices"])
+    if not any(track.sector == 0 and track.inner == 0 for track in indices):
+        raise ValueError("quality: no sector 0 track behind the cut inner")
+    if not any(track.sector == 2 and track.inner == 3 for track in indices):
+        raise ValueError("quality: no sector 2 track of inner index 3")
+    if events[marks["all cut"]].segments != [[[], [], []] for _ in range(SECTORS)]:
+        raise ValueError("quality: a segment passed in the event that should be empty")
+
+    # The same traffic without a cut must give other track words and more drops
+    plain = top.TopModel(LANES, depths=case.depths,
+                         offsets=[[word or 0 for word in table] for table in case.offsets],
+                         cal=[word or 0 for word in case.cal])
+    control = [entry for entry in case.control if entry[1] != "qual"]
+    released = plain.run(case.stim, control=control, running=case.running)
+    if released.out == result.out:
+        raise ValueError("quality: the cut changes no track word")
+    if released.counters["aligns"] <= 1 or released.counters["overflows"] <= 1:
+        raise ValueError(f"quality: cut words would not have been dropped, {released.counters}")
+
+
 TESTS = {
     "workload": workload,
     "overrun": overrun,
@@ -598,6 +812,7 @@ TESTS = {
     "stop": stop,
     "rank": rank,
     "reset": reset,
+    "quality": quality,
 }
 
 

@@ -18,10 +18,13 @@ LAST_TRACK = 22
 # Edges from the port to the event logic, less the depth
 FEEDER_DELAY = 6
 
-TABLE_ACCESSES = ("depth", "offset", "cal")
+TABLE_ACCESSES = ("depth", "offset", "cal", "qual")
 CONTROL_NAMES = ("run", "clear", "w1c") + TABLE_ACCESSES
 COUNTER_NAMES = ("events", "overruns", "aligns", "overflows")
 FLAG_NAMES = ("align", "overrun", "overflow", "config")
+
+# QUAL_MIN field of each stream
+QUALITY_SHIFTS = (0, 8, 16)
 
 
 @dataclass
@@ -49,6 +52,7 @@ class Result:
     depths: tuple
     offsets: list
     cal: list
+    qual_min: tuple = (0, 0, 0)
 
 
 def idle():
@@ -84,6 +88,24 @@ def track_words(candidates, cal):
     return tracks
 
 
+def quality_word(thresholds):
+    """Return the QUAL_MIN register word of three stream thresholds."""
+    word = 0
+    for threshold, shift in zip(thresholds, QUALITY_SHIFTS):
+        word |= words.unsigned(threshold, 4) << shift
+    return word
+
+
+def quality_fields(word):
+    """Return the three stream thresholds of a word written to QUAL_MIN."""
+    return tuple(word >> shift & 0xF for shift in QUALITY_SHIFTS)
+
+
+def is_cut(word, threshold):
+    """Return True for a segment word whose quality is below the threshold."""
+    return not words.is_separator(word) and words.decode_segment(word).quality < threshold
+
+
 def correct(word, offset):
     """Return the corrected (phi, slope) of a raw segment word."""
     segment = words.decode_segment(word)
@@ -108,14 +130,16 @@ class TopModel:
     ``depth``     (stream, word)            DEPTH_IN, DEPTH_MID, DEPTH_OUT
     ``offset``    (stream, address, word)   OFS_IN, OFS_MID, OFS_OUT
     ``cal``       (address, word)           CAL
+    ``qual``      word                      QUAL_MIN
     ``clear``     counter name              write to a counter
     ``w1c``       flag name or names        write one to STATUS bits
     ============  ========================  ==============================
 
-    Streams are numbered 0 (inner), 1 (middle) and 2 (outer). Table and
-    depth accesses follow the access rules of the register map. One held
-    until BUSY falls also holds every later entry, because the port carries
-    one access at a time.
+    Streams are numbered 0 (inner), 1 (middle) and 2 (outer). Table,
+    depth and QUAL_MIN accesses follow the access rules of the register
+    map. One held until BUSY falls also holds every later entry, because
+    the port carries one access at a time. A segment whose quality is below
+    its stream's QUAL_MIN field is taken as an idle edge.
 
     Readings of edge-level details that the interface leaves open:
 
@@ -133,9 +157,14 @@ class TopModel:
       at its close.
     * A depth write of 0 sets STATUS.CONFIG although RUN is 0, because the
       rule of that flag names this case.
+    * The cut uses QUAL_MIN as it is at the aligned edge of the word,
+      although the word is cut as it enters the alignment buffer. QUAL_MIN
+      changes only while RUN is 0, and the fill mask covers every word at
+      the port before RUN rises, so no word that the event logic takes can
+      tell the two apart.
     """
 
-    def __init__(self, lanes=2, depths=(1, 1, 1), offsets=None, cal=None):
+    def __init__(self, lanes=2, depths=(1, 1, 1), offsets=None, cal=None, qual_min=(0, 0, 0)):
         self.lanes = lanes
         self.event_cycles = tile.event_cycles(lanes)
         self.tile_latency = self.event_cycles + 14
@@ -152,6 +181,9 @@ class TopModel:
             raise ValueError("offsets must be three tables of 256 words")
         if len(self.cal) != 256:
             raise ValueError("cal must be a table of 256 words")
+        self.qual_min = tuple(qual_min)
+        if len(self.qual_min) != 3 or not all(0 <= value <= 15 for value in self.qual_min):
+            raise ValueError(f"qual_min must be three values of 0 to 15, not {qual_min}")
 
     def block_latency(self, depth):
         """Return the edges from a closing separator at the port to the first track word."""
@@ -176,6 +208,7 @@ class _Run:
         self.depths = list(model.depths)
         self.offsets = [list(table) for table in model.offsets]
         self.cal = list(model.cal)
+        self.qual_min = list(model.qual_min)
         self.counters = dict.fromkeys(COUNTER_NAMES, 0)
         self.flags = dict.fromkeys(FLAG_NAMES, 0)
         self.events = []
@@ -209,6 +242,7 @@ class _Run:
             depths=tuple(self.depths),
             offsets=self.offsets,
             cal=self.cal,
+            qual_min=tuple(self.qual_min),
         )
 
     @staticmethod
@@ -240,9 +274,9 @@ class _Run:
             if port_edge < 0:
                 continue
             valid, word = self.stim[port_edge][stream]
-            if not valid:
-                continue
             word &= 0xFFFFFFFF
+            if not valid or is_cut(word, self.qual_min[stream]):
+                continue
             separator = words.is_separator(word)
 
             if self.discarding[stream]:
@@ -332,6 +366,8 @@ class _Run:
                 self.flags["config"] = 1
             else:
                 self.depths[stream] = depth
+        elif name == "qual":
+            self.qual_min = list(quality_fields(value))
         elif name == "offset":
             stream, address, word = value
             self.offsets[stream][address] = word & 0xFFFFFFFF

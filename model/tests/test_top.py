@@ -387,3 +387,270 @@ def test_random_input_keeps_the_output_rules():
     assert result.counters["events"] == len(accepted)
     dropped = sum(1 for event in result.events if not event.accepted)
     assert result.counters["overruns"] == dropped
+
+
+# Segment quality cut
+
+def graded(stream, sector, quality, j=0):
+    return reference(stream, sector, j) | quality << 25
+
+
+def random_trace(seed, length, depths, quality=True):
+    # Events of near-reference segments in random sectors, closing 28 to 40
+    # aligned edges apart, some with one stream separating early
+    generator = random.Random(seed)
+    trace = Trace(length)
+    close = 60
+    while close + 40 < length - 100:
+        early = generator.choice(ALL) if generator.random() < 0.2 else None
+        following = close + generator.randint(28, 40)
+        for aligned in range(close + 1, following + 1):
+            for stream in ALL:
+                port = aligned - depths[stream] - 6
+                separate = aligned == following or (stream == early and aligned == following - 6)
+                if separate:
+                    separator = words.encode_separator(generator.getrandbits(2)) | generator.getrandbits(29)
+                    trace.word(stream, port, separator)
+                elif generator.random() < 0.3:
+                    phi, slope = REFERENCE[stream]
+                    word = words.encode_segment(
+                        phi + 4096 * (generator.randrange(4) - 2) + generator.randint(-40, 40),
+                        slope + generator.randint(-20, 20), quality=generator.getrandbits(4))
+                    if not quality:
+                        word &= ~(0xF << 25)
+                    trace.word(stream, port, word)
+        close = following
+    return trace.stim()
+
+
+def same_result(first, second):
+    return (first.out == second.out and first.busy == second.busy
+            and first.counters == second.counters and first.flags == second.flags
+            and [(event.close, event.accepted, event.segments) for event in first.events]
+            == [(event.close, event.accepted, event.segments) for event in second.events])
+
+
+def test_qual_min_word_and_fields():
+    assert top.quality_word((15, 15, 15)) == 0x000F0F0F
+    assert top.quality_word((3, 0, 12)) == 0x000C0003
+    assert top.quality_fields(0xFFFFFFFF) == (15, 15, 15)
+    assert top.quality_fields(0x00000A00) == (0, 10, 0)
+    assert top.quality_fields(0xF0F0F0F0) == (0, 0, 0)
+
+
+def test_qual_min_zero_ignores_the_quality_field():
+    # With QUAL_MIN at its reset value the quality bits change nothing
+    depths = (3, 40, 17)
+    stim = random_trace(11, 4000, depths)
+    plain = random_trace(11, 4000, depths, quality=False)
+    model = top.TopModel(2, depths=depths, cal=calibration())
+    control = [(edge, "run", edge // 500 % 2 == 0) for edge in range(100, 4000, 500)]
+    with_quality = model.run(stim, control=control)
+    assert with_quality.qual_min == (0, 0, 0)
+    assert same_result(with_quality, model.run(plain, control=control))
+    assert sum(event.accepted for event in with_quality.events) > 20
+    assert with_quality.counters["aligns"] > 0
+    assert with_quality.counters["overflows"] > 0
+
+
+@pytest.mark.parametrize("thresholds", [(8, 1, 15), (15, 15, 15), (1, 0, 8), (0, 8, 0)])
+def test_a_cut_segment_is_an_idle_edge(thresholds):
+    # The same trace with every cut segment replaced by an idle edge, and no cut
+    depths = (9, 2, 30)
+    stim = random_trace(5, 4000, depths)
+    idle = [tuple((0, word) if valid and top.is_cut(word, thresholds[stream]) else (valid, word)
+                  for stream, (valid, word) in enumerate(entry)) for entry in stim]
+    cut = top.TopModel(2, depths=depths, qual_min=thresholds).run(stim)
+    reference_result = top.TopModel(2, depths=depths).run(idle)
+    assert same_result(cut, reference_result)
+    assert not same_result(cut, top.TopModel(2, depths=depths).run(stim))
+    assert cut.qual_min == thresholds
+
+
+@pytest.mark.parametrize("stream", ALL)
+@pytest.mark.parametrize("threshold", [0, 1, 8, 15])
+def test_every_quality_against_each_threshold(stream, threshold):
+    # Qualities 0 to 15 spread over the sectors, four each, in a random order;
+    # a segment is kept when its quality is at least the threshold
+    generator = random.Random(threshold * 3 + stream)
+    qualities = list(range(16))
+    generator.shuffle(qualities)
+    thresholds = [0, 0, 0]
+    thresholds[stream] = threshold
+    trace = Trace(150)
+    trace.separator(0)
+    expected = [[] for _ in range(4)]
+    for index, quality in enumerate(qualities):
+        sector = index % 4
+        trace.word(stream, 2 + index, graded(stream, sector, quality, j=index))
+        if quality >= threshold:
+            phi, slope = REFERENCE[stream]
+            if stream == MIDDLE:
+                slope += 16 * index
+            expected[sector].append((phi + 4096 * (sector - 2), slope))
+    trace.separator(32)
+    result = top.TopModel(2, qual_min=thresholds).run(trace.stim())
+    assert [result.events[0].segments[sector][stream] for sector in range(4)] == expected
+    assert result.counters == dict(events=1, overruns=0, aligns=0, overflows=0)
+
+
+def test_thresholds_apply_to_their_own_stream():
+    # QUAL_MIN 0x000F0100: middle 1, outer 15; quality 0 inner and 14 outer pass or not
+    trace = Trace(150)
+    trace.separator(0)
+    for stream, quality in zip(ALL, (0, 0, 14)):
+        trace.word(stream, 5, graded(stream, 2, quality))
+    for stream, quality in zip(ALL, (0, 1, 15)):
+        trace.word(stream, 6, graded(stream, 1, quality))
+    trace.separator(32)
+    result = top.TopModel(2, qual_min=top.quality_fields(0x000F0100)).run(trace.stim())
+    segments = result.events[0].segments
+    assert [len(segments[2][stream]) for stream in ALL] == [1, 0, 0]
+    assert [len(segments[1][stream]) for stream in ALL] == [1, 1, 1]
+
+
+def test_separators_are_never_cut():
+    # Threshold 15 everywhere; the separators carry quality 0 and still close
+    trace = Trace(200)
+    for edge in (0, 32, 64):
+        for stream in ALL:
+            trace.word(stream, edge, words.encode_separator(3) & ~(0xF << 25))
+    for stream in ALL:
+        trace.word(stream, 40, graded(stream, 2, 15))
+        trace.word(stream, 41, graded(stream, 2, 14))
+    result = top.TopModel(2, qual_min=(15, 15, 15), cal=calibration()).run(trace.stim())
+    assert [event.close for event in result.events] == [39, 71]
+    assert result.events[1].segments[2] == [[(1100, -1)], [(1000, -3)], [(950, -5)]]
+    assert tracks(result)[8] == (71 + 61, track(0, 2, 0))
+
+
+@pytest.mark.parametrize("quality, aligns", [(7, 0), (8, 1)])
+def test_cut_segment_after_its_separator(quality, aligns):
+    # Inner threshold 8: the inner stream separates at 20 and gets a segment
+    # right after it, and another at the close edge 30
+    trace = Trace(150)
+    trace.separator(0)
+    trace.separator(20, [INNER])
+    trace.word(INNER, 21, graded(INNER, 2, quality))
+    trace.word(INNER, 30, graded(INNER, 1, quality))
+    trace.separator(30, [MIDDLE, OUTER])
+    result = top.TopModel(2, qual_min=(8, 0, 0)).run(trace.stim())
+    assert [event.close for event in result.events] == [37]
+    assert result.counters["aligns"] == 2 * aligns
+    assert result.flags["align"] == aligns
+
+
+def test_fifth_segment_behind_a_cut_one_is_index_3():
+    # Middle threshold 8, sector 2: a cut middle, then four kept ones with
+    # chi 0, 2, 8 and 18; the fifth word is the seed of index 3
+    trace = Trace(200)
+    trace.separator(0)
+    trace.word(INNER, 5, reference(INNER, 2))
+    trace.word(OUTER, 5, reference(OUTER, 2))
+    trace.word(MIDDLE, 4, graded(MIDDLE, 2, 7, j=5))
+    for j in range(4):
+        trace.word(MIDDLE, 5 + j, graded(MIDDLE, 2, 8 + j, j))
+    trace.separator(40)
+    result = top.TopModel(2, qual_min=(0, 8, 0), cal=calibration()).run(trace.stim())
+    assert result.counters["overflows"] == 0
+    assert result.flags["overflow"] == 0
+    assert [data for _, data in tracks(result)][:4] == [track(2 * j * j, 2, j) for j in range(4)]
+
+
+def test_fifth_kept_segment_still_overflows():
+    # Two cut and five kept inners of sector 1: one overflow
+    trace = Trace(150)
+    trace.separator(0)
+    for edge, quality in enumerate((0, 9, 9, 2, 9, 9, 9)):
+        trace.word(INNER, 2 + edge, graded(INNER, 1, quality))
+    trace.separator(32)
+    result = top.TopModel(2, qual_min=(9, 0, 0)).run(trace.stim())
+    assert result.counters["overflows"] == 1
+    assert len(result.events[0].segments[1][INNER]) == 4
+
+
+def test_indices_count_only_segments_that_pass():
+    # Inner threshold 8, sector 0: A (quality 3, slope 300) is cut, B (the
+    # reference, quality 12) arrives second but takes inner index 0
+    trace = Trace(200)
+    trace.separator(0)
+    trace.word(INNER, 5, words.encode_segment(1100 - 8192, 300, quality=3))
+    trace.word(INNER, 6, graded(INNER, 0, 12))
+    trace.word(MIDDLE, 6, reference(MIDDLE, 0, 1))
+    trace.word(OUTER, 6, reference(OUTER, 0))
+    trace.separator(40)
+    result = top.TopModel(2, qual_min=(8, 0, 0), cal=calibration()).run(trace.stim())
+    assert tracks(result)[0][1] == track(2, 0, 0, inner=0)
+    released = top.TopModel(2, cal=calibration()).run(trace.stim())
+    assert tracks(released)[0][1] == track(2, 0, 0, inner=1)
+
+
+def test_event_with_every_segment_cut_is_empty():
+    # Six segments of one sector on every stream, all below the thresholds
+    trace = Trace(200)
+    trace.separator(0)
+    for stream, threshold in zip(ALL, (15, 8, 1)):
+        for edge in range(6):
+            trace.word(stream, 2 + edge, graded(stream, 3, edge % threshold, j=edge))
+    trace.separator(32)
+    result = top.TopModel(2, qual_min=(15, 8, 1)).run(trace.stim())
+    assert result.events[0].segments == [[[], [], []] for _ in range(4)]
+    assert tracks(result) == [(39 + 61 + rank, 0) for rank in range(8)]
+    assert result.counters == dict(events=1, overruns=0, aligns=0, overflows=0)
+
+
+def test_qual_min_access_rules():
+    # Refused with RUN 1; zero and single fields legal; held while BUSY
+    trace = Trace(300)
+    trace.separator(0)
+    trace.separator(40)
+    control = [
+        (10, "qual", 0xFFFFFFFF),
+        (50, "run", 0),
+        (51, "qual", 0x00000000),
+        (52, "qual", 0x00000A00),
+        (53, "depth", (INNER, 3)),
+    ]
+    result = top.TopModel(2).run(trace.stim(), control=control)
+    assert result.flags["config"] == 1
+    assert result.qual_min == (0, 10, 0)
+    assert result.depths == (3, 1, 1)
+
+    # The event closes at 47, so BUSY falls after edge 114 and the QUAL_MIN
+    # write waits, and the start behind it too: a separator at aligned edge
+    # 97 would otherwise be the one that the start discards
+    control = [(50, "run", 0), (51, "qual", 0x000C0003), (52, "run", 1)]
+    trace.separator(90)
+    trace.separator(200)
+    for stream in ALL:
+        trace.word(stream, 210, graded(stream, 2, 2))
+    trace.separator(240)
+    result = top.TopModel(2, cal=calibration()).run(trace.stim(), control=control)
+    assert result.flags["config"] == 0
+    assert result.qual_min == (3, 0, 12)
+    assert result.busy[114] == 1 and result.busy[115] == 0
+    assert [event.close for event in result.events] == [47, 247]
+    assert result.events[1].segments[2] == [[], [(1000, -3)], []]
+
+    # A zero write is legal and sets no flag
+    result = top.TopModel(2, qual_min=(5, 5, 5)).run(
+        [top.idle()] * 10, control=[(2, "qual", 0)], running=False)
+    assert result.qual_min == (0, 0, 0)
+    assert result.flags["config"] == 0
+
+
+def test_qual_min_after_a_restart():
+    # An event with threshold 0, a stop, QUAL_MIN set to 15 on every stream,
+    # a start, then the same segments, now all cut
+    trace = Trace(400)
+    for edge in (0, 40, 200, 240):
+        trace.separator(edge)
+    for close in (40, 240):
+        for stream in ALL:
+            trace.word(stream, close - 5, graded(stream, 2, 14))
+    control = [(60, "run", 0), (61, "qual", 0x000F0F0F), (140, "run", 1)]
+    result = top.TopModel(2, cal=calibration()).run(trace.stim(), control=control)
+    assert [event.close for event in result.events] == [47, 247]
+    assert tracks(result)[0] == (47 + 61, track(0, 2, 0))
+    assert result.events[1].segments == [[[], [], []] for _ in range(4)]
+    assert [data for _, data in tracks(result)[8:]] == [0] * 8
