@@ -240,9 +240,11 @@ test-own:
 	@echo "Four-state simulation after reset"
 	@scripts/four_state.sh rtl
 
-# Equivalence proofs of the mutants that the top's ports do not show, and the proof of the
-# BUSY rule that the calibration proof assumes, outside CI. Each entry is SETUP[:PATCH] of tests/mutants; the target fails unless every proof passes.
-MUTANT_PROOFS ?= tile_outer_match output_index_mask cal_read_enable busy_rule
+# Equivalence proofs of the mutants that the top's ports do not show, the proof of the
+# BUSY rule that the calibration proof assumes, and the proof of the offset tables' read
+# enable against release 1.1's feeder, outside CI. Each entry is SETUP[:PATCH] of
+# tests/mutants; the target fails unless every proof passes.
+MUTANT_PROOFS ?= tile_outer_match output_index_mask cal_read_enable busy_rule feeder_read_enable
 .PHONY: prove-mutants
 prove-mutants:
 	@echo "Mutant proofs: $(MUTANT_PROOFS)"
@@ -285,6 +287,9 @@ SIGNOFF_STEPS = \
   "scripts/check_floorplan.tcl pt_top $(TOP)/6_place.odb" \
   "scripts/reg_fanout.tcl $(TILE)/6_final.odb" \
   "scripts/reg_fanout.tcl $(TOP)/6_final.odb" \
+  "scripts/cell_counts.tcl $(TILE) $(TOP)" \
+  "scripts/fanout.tcl $(TILE)/6_final.odb" \
+  "scripts/fanout.tcl $(TOP)/6_final.odb" \
   "scripts/flat_timing.tcl $(TOP)/6_final.v $(TILE)/6_final.v $(BUILD)/signoff_pt_top/parasitics $(BUILD)/signoff_pt_tile/parasitics" \
   "scripts/lane_slack.tcl slow" \
   "scripts/lane_slack.tcl fast" \

@@ -112,6 +112,17 @@ The drift cell of each aligned word addresses the offset table, and the offsets
 are added to phi and slope with saturation. A word takes six edges from the
 port to its aligned edge in addition to its depth.
 
+The offset table is read only while ``RUN`` is 1 and the word leaving the
+alignment buffer is a present segment, and for every register access to the
+table. Idle cycles and separators leave the macro off. In the workload an event
+of 32 cycles carries about 8 segments on each stream. Read on every cycle, as
+before release 1.2, the three tables took 10.44 mW of the released block's
+workload power. On a cycle without a read the macro keeps its last read data, so the entry register
+takes a stale entry and the corrected word of a separator or an idle cycle is
+formed from it. That word is never used, because the holding registers take
+the data of valid segments only, and the register block takes the table read
+data only after its own read of the table.
+
 Holding registers
 ~~~~~~~~~~~~~~~~~
 
@@ -791,10 +802,46 @@ the patched copy and as the sign-off check's mutant 100. The
 sign-off mutant check cannot use the proofs above, so it still counts the two
 proved mutants as survivors, within its bars.
 
+Because the offset tables are read only for present segments (see Feeder),
+the feeder's data outputs differ from those of release 1.1 on idle cycles and
+separators. The bench cannot see the difference, and ``feeder_read_enable``
+proves it harmless against release 1.1's feeder, which is kept for this proof
+as ``tests/mutants/pt_feeder_release11.sv``. The miter holds both feeders with
+the same segment stream, joined as in the top to one register block and one
+sequencer, which give ``RUN``, the depth, the threshold, the fill mask and the
+table accesses. The middle and outer streams into the sequencer are free. At
+every core edge from edge 4 on it checks that:
+
+- ``word_valid``, ``word_separator`` and ``word_sector`` are equal;
+- ``word_data`` is equal whenever ``word_valid`` is 1 and ``word_separator``
+  is 0;
+- ``table_read_data`` is equal at the edge that ends ``TABLE_READ``, where the
+  register block takes it into its acknowledge data, each half under its own
+  copy of the table select;
+- both feeders drive their alignment buffers alike and write their tables
+  alike.
+
+A table read returns a word that is free in every cycle and is the same for
+both copies only when they read one address in the same cycle. The output
+register of each table macro starts free, so the stale entries of the two
+copies can differ. The buffer word is free in every cycle and shared, which the
+last check justifies. No register starts at a known value, ``scan_en`` is 0,
+and the core reset is held for its minimum of four edges and is free
+afterwards. PDR proves it in 2 to 4 s. The register block and the sequencer are
+needed because a segment's table read comes two edges before its word leaves
+the feeder, and the fill mask opens only some edges after ``RUN`` rises. With
+the fill mask left free, the proof fails at ``word_data`` at core edge 9. With
+the table read for separators in place of segments (``make prove-mutants
+MUTANT_PROOFS=feeder_read_enable:feeder_drop_read.patch``) it fails in 2 to 3 s
+at core edge 17, where the first segment after the first separator takes its
+offsets from a stale read. The proof also passes with the enable of release
+1.1, and with the ``RUN``, valid or segment term of the new enable left out,
+because each of these only adds reads.
+
 You run a patch against the top bench with ``scripts/mutant_bench.sh PATCH``,
 which applies it to a copy of the RTL under ``build/mutants`` and runs every
-bench run. ``make prove-mutants`` runs the four proofs outside CI. Each
-of the three miters holds the original and the mutated module side by side,
+bench run. ``make prove-mutants`` runs the five proofs outside CI. Each
+of the three mutant miters holds the original and the mutated module side by side,
 with their inputs launched from registers, the core reset held for its
 minimum of four edges and free afterwards, and every register starting at 0. ABC merges the
 state that the two copies share (``scorr``) and proves the rest by PDR. The

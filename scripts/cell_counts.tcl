@@ -113,6 +113,36 @@ set buffer_cells {^sg13g2_(buf|inv|dlygate4sd\d)_\d+$}
 set logic_cells {^sg13g2_(a\d+oi?|o\d+ai|n?and\d+b?|n?or\d+b?|xn?or\d+|mux\d+)_\d+$}
 set kinds {logic registers buffers clock_tree ties}
 
+# Buffer classes by instance name. The patterns follow the names that buffer_ports,
+# scan stitching, the SRAM pin step, repair_design and repair_timing, hold repair,
+# clock tree synthesis with its dummy loads, the top's clock script and synthesis give,
+# in that order. A name that matches none counts as another buffer.
+set buffer_classes {
+  port      {^(input|output)\d+$|^scan_(in|out)_buffer_\d+$}
+  sram_pin  {^sram_pin_buffer_\d+$}
+  repair    {^(fanout|place|wire|max_cap|max_length|split|rebuffer)\d+$}
+  hold      {^hold\d+$}
+  clock     {^(clkbuf_|sram_clock_\d+$)}
+  delay     {^delaybuf_}
+  trim      {^clock_trim_\d+$}
+  dummy     {^clkload\d+$}
+  synthesis {^_\d+_$}
+}
+set class_labels {port "port buffers" sram_pin "SRAM pin buffers" repair "repair and fanout buffers"
+  hold "hold buffers" clock "clock tree buffers" delay "clock delay buffers" trim "clock trim buffers"
+  dummy "clock dummy loads" synthesis "synthesized inverters" other "other buffers"}
+
+# Class of one buffer or inverter by its name
+proc buffer_class {name} {
+  set name [string map {\\ {}} $name]
+  foreach {class pattern} $::buffer_classes {
+    if {[regexp $pattern $name]} {
+      return $class
+    }
+  }
+  return other
+}
+
 # Count the standard cells of a database by kind, and the tile instances in it
 proc counted {path} {
   if {![file readable $path]} {
@@ -134,6 +164,8 @@ proc counted {path} {
   foreach kind $::kinds {
     dict set by_kind $kind 0
   }
+  set by_master [dict create]
+  set by_class [dict create]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
@@ -157,12 +189,16 @@ proc counted {path} {
       set kind clock_tree
     } elseif {[regexp $::buffer_cells $name]} {
       set kind [buffer_kind $inst $tree $path]
+      dict incr by_class [buffer_class [$inst getName]]
     } elseif {[regexp $::logic_cells $name]} {
       set kind logic
     } else {
       fail "no kind for [$inst getName] ($name) in $path"
     }
     dict incr by_kind $kind
+    if {$kind eq "clock_tree"} {
+      dict incr by_master $name
+    }
   }
   odb::dbDatabase_destroy $db
 
@@ -171,7 +207,7 @@ proc counted {path} {
     fail "the kinds of $path do not add up to its $cells cells"
   }
   puts "cell_counts: $path, $cells cells, [dict size $tree] on the clock tree by trace"
-  return [list $cells $tiles $by_kind]
+  return [list $cells $tiles $by_kind $by_master $by_class]
 }
 
 # Count each level
@@ -179,12 +215,16 @@ set rows {}
 foreach {level folder routed_path} [list pt_tile $::env(COUNT_TILE) $::env(COUNT_TILE)/6_final.odb \
                                         pt_top $::env(COUNT_TOP) $::env(COUNT_ROUTED_TOP)] {
   set synth [synthesized $folder]
-  lassign [counted $folder/6_place.odb] placed tiles placed_kinds
-  lassign [counted $routed_path] routed tiles routed_kinds
+  lassign [counted $folder/6_place.odb] placed tiles placed_kinds placed_masters placed_classes
+  lassign [counted $routed_path] routed tiles routed_kinds routed_masters routed_classes
   lappend rows [list $level $synth $placed $routed]
   dict set counts $level [list $synth $placed $routed $tiles]
   dict set kind_counts $level placed $placed_kinds
   dict set kind_counts $level routed $routed_kinds
+  dict set master_counts $level placed $placed_masters
+  dict set master_counts $level routed $routed_masters
+  dict set class_counts $level placed $placed_classes
+  dict set class_counts $level routed $routed_classes
 }
 lassign [dict get $counts pt_top] top_synth top_placed top_routed instances
 if {$instances == 0} {
@@ -237,5 +277,74 @@ foreach kind [concat $kinds total untied] {
   puts [format "%-20s  %11d  %11d  %10d  %10d  %10d  %10d" [dict get $labels $kind] {*}$row]
 }
 puts $rule
+
+# Print one table of counts by level and stage, with a total row. Counts are a dict of
+# level, stage and row name.
+proc count_table {title heading counts names labels} {
+  set rule "=========================  ===========  ===========  ==========  ==========  ==========  =========="
+  puts ""
+  puts $title
+  puts ""
+  puts $rule
+  puts [format "%-25s  %11s  %11s  %10s  %10s  %10s  %10s" $heading "Tile placed" "Tile routed" "Top placed" \
+    "Top routed" "All placed" "All routed"]
+  puts $rule
+  set totals [lrepeat 6 0]
+  foreach name $names {
+    set row {}
+    foreach level {pt_tile pt_top} {
+      foreach stage {placed routed} {
+        set stage_counts [dict get $counts $level $stage]
+        lappend row [expr {[dict exists $stage_counts $name] ? [dict get $stage_counts $name] : 0}]
+      }
+    }
+    lassign $row tile_placed tile_routed top_placed top_routed
+    lappend row [expr {$::instances * $tile_placed + $top_placed}] [expr {$::instances * $tile_routed + $top_routed}]
+    set totals [lmap total $totals value $row {expr {$total + $value}}]
+    set label [expr {[dict exists $labels $name] ? [dict get $labels $name] : $name}]
+    puts [format "%-25s  %11d  %11d  %10d  %10d  %10d  %10d" $label {*}$row]
+  }
+  puts $rule
+  puts [format "%-25s  %11d  %11d  %10d  %10d  %10d  %10d" total {*}$totals]
+  puts $rule
+  return $totals
+}
+
+# Tabulate the clock tree cells by master
+set masters {}
+foreach level {pt_tile pt_top} {
+  foreach stage {placed routed} {
+    lappend masters {*}[dict keys [dict get $master_counts $level $stage]]
+  }
+}
+set masters [lsort -dictionary -unique $masters]
+set totals [count_table "Clock tree cells by master, all with $instances tiles" Master $master_counts $masters {}]
+foreach column {0 1 2 3} level {pt_tile pt_tile pt_top pt_top} stage {placed routed placed routed} {
+  if {[lindex $totals $column] != [dict get $kind_counts $level $stage clock_tree]} {
+    fail "the clock tree masters of $level $stage do not add up to its clock tree count"
+  }
+}
+
+# Tabulate the buffers and inverters by class
+set classes [concat [dict keys $buffer_classes] other]
+set totals [count_table "Buffers and inverters by class, all with $instances tiles" Class $class_counts $classes \
+  $class_labels]
+foreach column {0 1 2 3} level {pt_tile pt_tile pt_top pt_top} stage {placed routed placed routed} {
+  set buffers [dict get $kind_counts $level $stage buffers]
+  set masters_counted [dict get $master_counts $level $stage]
+  set tree_buffers [tcl::mathop::+ 0 {*}[dict values [dict filter $masters_counted key {sg13g2_[bid]*}]]]
+  if {[lindex $totals $column] != $buffers + $tree_buffers} {
+    fail "the buffer classes of $level $stage do not add up to its buffers and clock tree buffers"
+  }
+}
 puts "routed top: $::env(COUNT_ROUTED_TOP)"
-puts "cell_counts: PASS"
+
+# Hold the placed total of the tiles and the top to the specification's range
+set target 81000
+set least [expr {round($target * 0.95)}]
+set most [expr {round($target * 1.05)}]
+set all_placed [expr {$instances * $tile_placed + $top_placed}]
+if {$all_placed < $least || $all_placed > $most} {
+  fail "$all_placed cells placed in $instances tiles and the top, outside $least to $most"
+}
+puts "cell_counts: PASS, $all_placed cells placed in $instances tiles and the top, within $least to $most"

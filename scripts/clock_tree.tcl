@@ -3,7 +3,8 @@
 [ $# -eq 5 ] || { echo "usage: $0 TOP_NETLIST TILE_NETLIST TOP_PARASITICS_DIR TILE_PARASITICS_DIR OUT_DIR" >&2; echo "clock_tree: FAIL, 5 arguments expected"; exit 2; }; \
 mkdir -p "$5" || { echo "clock_tree: FAIL, cannot make $5"; exit 1; }; \
 out=$(cd "$5" && pwd); \
-failed=""; \
+incomplete=""; \
+missed=""; \
 for corner in slow fast; do \
   case $corner in slow) spef=slow_1p08V_125C.spef ;; *) spef=fast_1p32V_m40C.spef ;; esac; \
   for mode in func scan; do \
@@ -16,10 +17,11 @@ for corner in slow fast; do \
   for mode in func scan; do \
     log=$out/${mode}_$corner.log; \
     grep "^clock_tree " "$log"; \
-    grep -q "^clock_tree $mode $corner: PASS" "$log" && grep -q "^sta exited with 0" "$log" || failed="$failed $mode/$corner"; \
+    grep -q "^clock_tree $mode $corner: measured" "$log" || incomplete="$incomplete $mode/$corner"; \
+    grep -q "^clock_tree $mode $corner: PASS" "$log" && grep -q "^sta exited with 0" "$log" || missed="$missed $mode/$corner"; \
   done; \
 done; \
-[ -z "$failed" ] || { echo "clock_tree: FAIL at$failed"; exit 1; }; \
+[ -z "$incomplete" ] || { echo "clock_tree: FAIL, no complete measurement at$incomplete"; exit 1; }; \
 \
 : "Tabulate the rows of every session, refusing a missing or malformed one"; \
 cat "$out"/func_slow.log "$out"/scan_slow.log "$out"/func_fast.log "$out"/scan_fast.log | grep "^row " >"$out/rows.txt"; \
@@ -46,12 +48,14 @@ awk -v table="$out/clock_tree.rst" ' \
       printf "%-8s  %-4s  %-6s  %-15s  %5d  %8s  %9s  %8s  %10s\n", f[2], f[3], f[4], f[5], f[6], f[7], f[8], f[9], f[10] > table } \
     print rule > table \
   }' "$out/rows.txt" || exit 1; \
-cat "$out/clock_tree.rst"; \
-echo "clock_tree: PASS, table in $out/clock_tree.rst"; \
+cat "$out/clock_tree.rst" "$out/tree_levels.rst" || exit 1; \
+[ -z "$missed" ] || { echo "clock_tree: FAIL at$missed, tables in $out"; exit 1; }; \
+echo "clock_tree: PASS, tables in $out"; \
 exit 0
 
-# OpenSTA stops at a Tcl error but still exits with 0, so a session counts only where it
-# prints its PASS line. Each corner runs in a session of its own, because with several
+# OpenSTA stops at a Tcl error but still exits with 0, so a session counts as measured
+# only where it prints its measured line, and passes only where it prints its PASS
+# line. Each corner runs in a session of its own, because with several
 # corners loaded a generated clock's latency mixes them.
 set corner $::env(CLOCK_CORNER)
 set mode $::env(CLOCK_MODE)
@@ -240,12 +244,103 @@ proc insertion {vertex edge} {
   return $found
 }
 
+# Load pins of the leaf cells on a driver's net, through the tile pins
+proc leaf_loads {driver} {
+  set loads {}
+  set pins [$driver connected_pin_iterator]
+  while {[$pins has_next]} {
+    set pin [$pins next]
+    if {[$pin is_leaf] && [$pin is_load]} {
+      lappend loads $pin
+    }
+  }
+  $pins finish
+  return $loads
+}
+
+# Walk the clk_core tree from its port. A clock tree cell's level is the number of
+# clock tree cells between the port and its input. A top sink's branch is the last
+# clock gate of the top above it, or ungated.
+set tree_cells {^sg13g2_(buf|inv|dlygate4sd\d|s?lgcp)_\d+$}
+set tree_levels [dict create]
+set branch_of [dict create]
+set visited [dict create]
+set pending [list [list [sta::get_port_pin [get_ports clk_core]] 0 ungated]]
+while {[llength $pending]} {
+  lassign [lindex $pending end] driver level branch
+  set pending [lrange $pending 0 end-1]
+  foreach pin [leaf_loads $driver] {
+    set cell [$pin instance]
+    set name [get_full_name $cell]
+    set master [get_property $cell ref_name]
+    if {![regexp $tree_cells $master]} {
+      dict set branch_of [get_full_name $pin] $branch
+      continue
+    }
+    if {[dict exists $visited $name]} {
+      continue
+    }
+    dict set visited $name 1
+    set scope [expr {[string match u_tile* $name] ? "tiles" : "top"}]
+    dict incr tree_levels [list $level $master $scope]
+    set next $branch
+    if {$scope eq "top" && [string match *lgcp* $master]} {
+      set next $name
+    }
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+      lappend pending [list $output [expr {$level + 1}] $next]
+    }
+  }
+}
+if {![dict size $tree_levels]} {
+  fail "no clock tree cell found on clk_core"
+}
+
+# Tabulate the tree cells by level and master once, from the functional session at slow
+if {$mode eq "func" && $corner eq "slow"} {
+  set table [open $::env(CLOCK_OUT)/tree_levels.rst w]
+  set rule "=====  ================  =====  ============="
+  set tiles_heading "Tiles (all [llength $tiles])"
+  puts $table "Clock tree cells of clk_core by level and master, from the port through the tile pins"
+  puts $table ""
+  puts $table $rule
+  puts $table [format "%-5s  %-16s  %5s  %13s" Level Master Top $tiles_heading]
+  puts $table $rule
+  set masters [dict create]
+  foreach key [lsort -dictionary [lsort -unique [lmap key [dict keys $tree_levels] {lrange $key 0 1}]]] {
+    lassign $key level master
+    set row {}
+    foreach scope {top tiles} {
+      set count [expr {[dict exists $tree_levels [list $level $master $scope]] ? [dict get $tree_levels [list $level $master $scope]] : 0}]
+      lappend row $count
+      dict incr masters [list $master $scope] $count
+    }
+    puts $table [format "%-5d  %-16s  %5d  %13d" $level $master {*}$row]
+  }
+  puts $table $rule
+  puts $table ""
+  puts $table "Clock tree cells of clk_core by master"
+  puts $table ""
+  set rule "================  =====  =============  ====="
+  puts $table $rule
+  puts $table [format "%-16s  %5s  %13s  %5s" Master Top $tiles_heading Total]
+  puts $table $rule
+  foreach master [lsort -dictionary -unique [lmap key [dict keys $masters] {lindex $key 0}]] {
+    set in_top [dict get $masters [list $master top]]
+    set in_tiles [dict get $masters [list $master tiles]]
+    puts $table [format "%-16s  %5d  %13d  %5d" $master $in_top $in_tiles [expr {$in_top + $in_tiles}]]
+  }
+  puts $table $rule
+  close $table
+}
+
 # Measure every register clock pin, latch gate and SRAM clock pin
 set sinks [all_registers -clock_pins]
 puts "clock_tree $mode $corner: [llength $sinks] clock sinks"
 set listing [open $::env(CLOCK_OUT)/sinks_${mode}_$corner.txt w]
 puts $listing [format "%-8s %-15s %8s %8s %8s  %s" clock group early late midway pin]
 set arrivals {}
+set branches {}
 foreach pin $sinks {
   set name [get_full_name $pin]
   set vertex [lindex [$pin vertices] 0]
@@ -267,6 +362,16 @@ foreach pin $sinks {
     set midway [expr {($early + $late) / 2}]
     dict lappend arrivals "$clock all" $midway
     dict lappend arrivals "$clock $group" $midway
+    if {$clock eq "clk_core" && $group ne "SRAMs"} {
+      if {[string match u_tile* $group]} {
+        set branch $group
+      } elseif {[dict exists $branch_of $name]} {
+        set branch [dict get $branch_of $name]
+      } else {
+        fail "$name is not reached by the walk from the clk_core port"
+      }
+      dict lappend branches $branch $midway
+    }
     if {[string match u_tile* $group]} {
       dict lappend arrivals "$clock tile_registers" $midway
     } elseif {$group ne "SRAMs"} {
@@ -296,5 +401,47 @@ foreach clock $clocks {
       $least $mean $most [expr {$most - $least}]]
   }
 }
-puts "clock_tree $mode $corner: PASS"
+puts "clock_tree $mode $corner: measured"
+
+# List every branch and give the three terms of the skew budget. The tiles are one
+# branch each, and the top's registers split by the clock gate above them.
+set listing [open $::env(CLOCK_OUT)/branches_${mode}_$corner.txt w]
+puts $listing [format "%-70s %6s %8s %8s %8s %8s" branch sinks min mean max spread]
+set spreads {}
+set means {}
+dict for {branch times} $branches {
+  set times [lsort -real $times]
+  set least [lindex $times 0]
+  set most [lindex $times end]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  puts $listing [format "%-70s %6d %8.3f %8.3f %8.3f %8.3f" $branch [llength $times] $least $mean $most [expr {$most - $least}]]
+  lappend spreads [list [expr {$most - $least}] $branch]
+  lappend means [list $mean $branch]
+}
+close $listing
+set tile_spreads [lsort -real -decreasing -index 0 [lsearch -all -inline -glob -index 1 $spreads u_tile*]]
+set gate_spreads [lsort -real -decreasing -index 0 [lsearch -all -inline -not -regexp -index 1 $spreads {^(u_tile|ungated$)}]]
+set means [lsort -real -index 0 $means]
+if {![llength $tile_spreads] || ![llength $gate_spreads]} {
+  fail "no tile or no gated top branch among the clk_core sinks"
+}
+puts [format "clock_tree %s %s: term a, largest spread inside a tile %.3f ns (%s)" $mode $corner {*}[lindex $tile_spreads 0]]
+puts [format "clock_tree %s %s: term b, spread of %d branch means %.3f ns (%s %.3f to %s %.3f)" $mode $corner \
+  [llength $means] [expr {[lindex $means end 0] - [lindex $means 0 0]}] \
+  [lindex $means 0 1] [lindex $means 0 0] [lindex $means end 1] [lindex $means end 0]]
+puts [format "clock_tree %s %s: term c, largest spread inside a gated top branch %.3f ns (%s)" $mode $corner {*}[lindex $gate_spreads 0]]
+set ungated [lsearch -inline -exact -index 1 $spreads ungated]
+if {$ungated ne ""} {
+  puts [format "clock_tree %s %s: spread inside the top's ungated registers %.3f ns" $mode $corner [lindex $ungated 0]]
+}
+
+# Hold the skew over every clk_core sink to the specification's target at slow
+set limit 0.35
+set times [lsort -real [dict get $arrivals "clk_core all"]]
+set skew [expr {[lindex $times end] - [lindex $times 0]}]
+if {$corner eq "slow" && $skew > $limit} {
+  puts [format "clock_tree %s %s: FAIL, clk_core skew %.3f ns over %d sinks, above %.2f ns" $mode $corner $skew [llength $times] $limit]
+  exit 1
+}
+puts [format "clock_tree %s %s: PASS, clk_core skew %.3f ns over %d sinks" $mode $corner $skew [llength $times]]
 exit 0

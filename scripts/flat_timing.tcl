@@ -179,10 +179,21 @@ foreach delay {max min} {
     -fields {slew cap fanout} -digits 3
 }
 
-# Judge
-if {$setup < 0 || $hold < 0} {
-  puts [format "flat_timing %s: FAIL, setup %.3f ns, hold %.3f ns" $corner $setup $hold]
+# Judge against the specification's targets: setup slack at slow and hold slack at
+# fast, with positive slack asked for at the other corner
+set setup_floor [dict get {slow 0.20 fast 0.0} $corner]
+set hold_floor [dict get {slow 0.0 fast 0.05} $corner]
+set misses {}
+if {$setup < $setup_floor} {
+  lappend misses [format "setup %.3f ns below %.2f ns" $setup $setup_floor]
+}
+if {$hold < $hold_floor} {
+  lappend misses [format "hold %.3f ns below %.2f ns" $hold $hold_floor]
+}
+if {[llength $misses]} {
+  puts "flat_timing $corner: FAIL, [join $misses {, }]"
   exit 1
 }
-puts [format "flat_timing %s: PASS, setup %.3f ns, hold %.3f ns" $corner $setup $hold]
+puts [format "flat_timing %s: PASS, setup %.3f ns (at least %.2f), hold %.3f ns (at least %.2f)" \
+  $corner $setup $setup_floor $hold $hold_floor]
 exit 0
