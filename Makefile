@@ -295,6 +295,7 @@ SIGNOFF_STEPS = \
   "scripts/lane_slack.tcl fast" \
   "scripts/clock_tree.tcl $(TOP)/6_final.v $(TILE)/6_final.v $(BUILD)/signoff_pt_top/parasitics $(BUILD)/signoff_pt_tile/parasitics $(BUILD)/ownchecks/clock_tree" \
   "scripts/output_rank.sh $(TOP)/1_synth.v $(BUILD)/ownchecks/output_rank" \
+  "scripts/power_kinds.py $(BUILD)/signoff_pt_tile/power/instances.tsv $(BUILD)/signoff_pt_top/power/instances.tsv" \
   "scripts/antenna_strict.sh $(TILE)/6_final.gds pt_tile $(BUILD)/ownchecks/antenna/pt_tile 4" \
   "$(MAKE) check-scan-script" \
   "scripts/antenna_strict.sh $(TOP)/6_final.gds pt_top $(BUILD)/ownchecks/antenna/pt_top 8"

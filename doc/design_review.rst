@@ -9,7 +9,10 @@ Rows 12 to 17 come from the same kind of review of the segment quality cut,
 the change of release 1.1, which is made as an ECO on the routed top
 (*Momentum stage specification*, section Release 1.1). Their runs are those
 of release 1.1, on the patched bench and on the ECO top, and each passed in
-the release run of release 1.1 (``runs/quality_cut.rst``).
+the release run of release 1.1 (``runs/quality_cut.rst``). Rows 18 to 21 come
+from the review of the plan of release 1.2, the recovery of power, cells and
+clock spread with the quality cut in the RTL (*Momentum stage
+specification*, section Release 1.2).
 
 Bench runs are named by their ``test`` plusarg. ``E`` is the number of cycles
 per event and ``L`` the tile latency from ``evt_close`` to the first
@@ -192,3 +195,47 @@ candidate, as defined in *Interface*.
      - The zero rule does not apply to ``QUAL_MIN``.
      - patched top bench ``test=quality`` and ``test=regmap``, with writes
        of 0 and of one field alone, read back
+   * - 18
+     - The lock held release 1.0's ``rtl/`` and ``tb/``, while release 1.2
+       applies the quality cut to both and changes the feeder again, so the
+       ``lock`` check would fail on every landing.
+     - high
+     - The lock holds release 1.1's top bench and no longer holds ``rtl/``.
+       The fold, the new lock and the regenerated top cases land together.
+     - ``signoff run ... --only lock`` in CI
+   * - 19
+     - The floorplan sizes each core from the cell area after tie repair.
+       Shared tie cells remove about 2,150 tie cells from each tile and
+       3,150 from the top before that sum, so both outlines shrink and the
+       pins move with the edges. Keeping the outlines would leave the tile
+       near 56% instead of the starting 58%.
+     - high
+     - The outlines follow the starting utilization (58% tile, 52% top) from
+       the new cell area. Pin names, sides and order stay, and the
+       *Integration notes* give the new outlines.
+     - ``scripts/check_floorplan.tcl`` in CI and in ``make signoff``, the
+       ``die_area_um2`` goals of both levels
+   * - 20
+     - With the offset table read only for present segments, its entry
+       register holds a stale entry on idle cycles, and ``word_data`` and
+       ``table_read_data`` carry it. A proof that the feeder's outputs equal
+       release 1.1's fails on the first idle cycle.
+     - medium
+     - The proof is stated per output: valid, separator and sector equal on
+       every edge, data equal on a valid segment, table read data equal
+       where the register block samples it.
+     - ``tests/mutants/feeder_read_enable`` in ``make prove-mutants``, seen
+       to fail with ``feeder_drop_read.patch``, and the top bench on RTL and
+       netlists
+   * - 21
+     - The 0.35 ns skew target against release 1.1's terms: 0.240 ns inside
+       a tile, branch means left up to one ``sg13g2_buf_4`` step apart by
+       the trim rule, and 0.454 ns across the output stage's gated
+       branches. A shallower tile tree under a fixed buffer spacing shrinks
+       none of them.
+     - medium
+     - The skew is budgeted by term in the specification's clocking section,
+       the branches are balanced with steps of one small buffer, and the
+       leaves are sized to their branch's median.
+     - ``scripts/clock_tree.tcl`` in ``make signoff``, which fails over
+       0.35 ns and prints each term

@@ -17,6 +17,26 @@ proc load_corners {odb} {
   read_constraints $func_sdc
   set_wire_rc_estimates
   set_dont_use $::dont_use
+  hold_fanout
+}
+
+# Hold every driver to the Liberty fanout of 8, the tiles' outputs included, whose
+# abstract views carry no limit
+proc hold_fanout {} {
+  set_max_fanout 8 [current_design]
+}
+
+# Repair the nets that antenna diodes took over a limit, the scan enable included, which
+# the constraints hold constant, and route globally again. Incremental routing stopped
+# here on an inconsistent parasitics state.
+proc repair_after_diodes {congestion_report} {
+  estimate_parasitics -placement
+  unset_case_analysis [get_ports scan_en]
+  repair_design
+  set_case_analysis 0 [get_ports scan_en]
+  detailed_placement
+  global_route -congestion_report_file $congestion_report
+  estimate_parasitics -global_routing
 }
 
 # Worst and total negative slack of setup and hold at each corner

@@ -50,7 +50,8 @@ puts "[llength $sram_clocks] SRAM clock pins taken off the clock"
 # 0.3 ns apart.
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -macro_clustering_size 4 -macro_clustering_max_diameter 100 -balance_levels \
-  -distance_between_buffers 100 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -repair_clock_nets
+  -distance_between_buffers 100 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -repair_clock_nets \
+  -dont_use_dummy_load
 
 # Whether a clock net reaches the core clock port through buffers alone, with no clock
 # gate on the way
@@ -156,140 +157,31 @@ proc tile_mean_insertion {corner} {
   return $value
 }
 
-# Clock pins of the registers behind a clock gate, through the tree's buffers
-proc gated_registers {gate} {
-  set pins {}
-  set nets [list [[$gate findITerm GCLK] getNet]]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    if {$net eq "NULL"} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-        lappend nets [[$inst findITerm X] getNet]
-      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-        lappend pins [sta::find_pin "[$inst getName]/CLK"]
-      }
-    }
-  }
-  return $pins
-}
-
-# Mean arrival at the slow corner over registers' clock pins, in ns, from the latencies
-# that the port budgets count from
-proc mean_arrival {pins latencies} {
-  set total 0.0
-  foreach pin $pins {
-    if {![dict exists $latencies $pin slow]} {
-      error "no clk_core latency at [sta::get_full_name $pin]"
-    }
-    set total [expr {$total + [dict get $latencies $pin slow] * 1e9}]
-  }
-  return [expr {$total / [llength $pins]}]
-}
-
-# Arrival at the slow corner at a block's clock pin, in ns
-proc pin_arrival {pin} {
-  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  return [expr {[dict get $times clk_core slow] * 1e9}]
-}
-
-# Branches of the tree to balance: the register tree from its root, each clock gate on
-# the macro tree with the registers behind it, and each tile
+# Size the trees by level and balance their branches: the registers behind each clock
+# gate, the ungated registers at the root of the register tree, and each tile, whose
+# registers lie behind its clock pin by the mean insertion delay of its own tree
 set_propagated_clock [all_clocks]
-set trim_sinks {}
-set gated [dict create]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[string match sg13g2_*lgcp* [$master getName]]} {
-    set registers [gated_registers $inst]
-    if {[llength $registers]} {
-      lappend trim_sinks [$inst findITerm CLK] $registers
-      foreach pin $registers {
-        dict set gated [sta::get_full_name $pin] 1
-      }
-    }
-  } elseif {[$master getName] eq "pt_tile"} {
-    lappend trim_sinks [$inst findITerm clk_core] {}
-  }
-}
+estimate_parasitics -placement
+set tree_built [clock_arrivals clk_core]
+source flow/clock_sizing.tcl
 set regs_net [$block findNet clk_core_regs]
 if {$regs_net eq "NULL"} {
   error "the tree builder left no net clk_core_regs at the root of the register tree"
 }
-lassign [::clock_arrival::measure clk_core] name pins means
-set ungated {}
-dict for {pin corners} $pins {
-  if {![dict exists $gated [sta::get_full_name $pin]]} {
-    lappend ungated $pin
+set root_pins [lmap iterm [$regs_net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "pt_tile"} {
+    lappend tiles [$inst findITerm clk_core] [tile_mean_insertion slow]
   }
 }
-foreach iterm [$regs_net getITerms] {
-  if {![$iterm isOutputSignal]} {
-    lappend trim_sinks $iterm $ungated
-  }
-}
-
-# Delay each branch whose registers are clocked early against the latest branch, one
-# buffer at a time. The builder balances a tile by its latest register, which leaves the
-# mean of its registers early, and balances gated branches against the register tree
-# only to within a few delay buffers.
-set tile_inside [tile_mean_insertion slow]
-set trim_buffers 0
-set step 0.12
-set trimmed {}
-for {set round 0} {$round < 8} {incr round} {
-  estimate_parasitics -placement
-  lassign [::clock_arrival::measure clk_core] name latencies means
-  set branch_means {}
-  foreach {sink registers} $trim_sinks {
-    set pin [sta::find_pin "[[$sink getInst] getName]/[[$sink getMTerm] getName]"]
-    if {[llength $registers]} {
-      set mean [mean_arrival $registers $latencies]
-    } else {
-      set mean [expr {[pin_arrival $pin] + $tile_inside}]
-    }
-    lappend branch_means $sink $pin $mean
-  }
-
-  # A buffer moves a branch by one step, measured on the branches of the round before,
-  # and no branch is moved past the latest
-  foreach {sink pin mean} $branch_means {
-    if {[dict exists $trimmed $sink]} {
-      set step [expr {max($step, $mean - [dict get $trimmed $sink])}]
-    }
-  }
-  set target [tcl::mathfunc::max {*}[lmap {sink pin mean} $branch_means {set mean}]]
-  set early {}
-  set trimmed {}
-  foreach {sink pin mean} $branch_means {
-    if {$target - $mean > $step} {
-      lappend early $sink $pin $mean
-      dict set trimmed $sink $mean
-    }
-  }
-  puts [format "Trim round %d: latest branch %.3f ns, step %.3f ns, %d branches early" $round $target $step \
-    [expr {[llength $early] / 3}]]
-  if {![llength $early]} {
-    break
-  }
-  foreach {sink pin mean} $early {
-    lassign [$sink getAvgXY] found x y
-    set name "clock_trim_[incr trim_buffers]"
-    set result [insert_buffer -load_pins [list $pin] -buffer_cell sg13g2_buf_4 -buffer_name $name \
-      -net_name ${name}_net -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]]
-    set buffer [$block findInst [get_full_name $result]]
-    [[$buffer findITerm X] getNet] setSigType CLOCK
-    puts [format "  %-60s %.3f ns, buffered by %s" [sta::get_full_name $pin] $mean [$buffer getName]]
-  }
-}
-puts "$trim_buffers trim buffers on the macro tree"
+set sizing [list [split_mixed_stages sg13g2_buf_2] [size_clock_levels sg13g2_buf_8 sg13g2_buf_2]]
+lappend sizing {*}[balance_leaves 0.015 6]
+lappend sizing [balance_leaf_ends 0.015]
+lappend sizing {*}[balance_leaves 0.015 3]
+lappend sizing {*}[repair_clock_slews 0.20 4]
+lappend sizing {*}[balance_branches 0.03 8 $tiles $root_pins]
+puts [join $sizing \n]
 
 # Reread the constraints on the built tree, so that the port budgets count from the
 # registers' mean clock arrival at each corner
@@ -299,12 +191,11 @@ detailed_placement
 estimate_parasitics -placement
 set before [corner_slacks]
 puts [join $before \n]
-set trees_before [concat [clock_arrivals clk_core] [clock_arrivals clk_reg]]
 
 # Repair setup, then hold at both corners. Setup is repaired to a margin of 0.3 ns
 # because it reads worse on the global routes, where repair is slow.
 repair_timing -setup -setup_margin 0.3 -repair_tns 100
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.08
 detailed_placement
 optimize_mirroring
 run_clean check_placement {check_placement -verbose}
@@ -346,8 +237,9 @@ proc macro_arrivals {} {
 
 # Save
 report_stage 8_cts
-add_to_report 8_cts [concat {{} {before repair}} $before {{} {after repair}} [corner_slacks] {{}} \
-  [clock_arrivals clk_core] [clock_arrivals clk_reg] {{}} [macro_arrivals]]
+add_to_report 8_cts [concat {{} {tree as built}} $tree_built {{} {tree sizing}} $sizing {{} {before repair}} \
+  $before {{} {after repair}} [corner_slacks] {{}} [clock_arrivals clk_core] [clock_arrivals clk_reg] {{}} \
+  [macro_arrivals] {{} {clock cells}} [clock_cell_counts] {{} {branches at slow}} [branch_table]]
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} \
   -digits 3 -scenes slow > $out/8_cts_paths.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} \

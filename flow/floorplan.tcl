@@ -11,8 +11,10 @@ check_constraints
 # Strip the buffers that ABC inserted, since placement repairs the netlist with real wire loads
 set_dont_use $dont_use
 remove_buffers
-repair_tie_fanout -separation 20 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tielo/L_LO
-repair_tie_fanout -separation 20 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tiehi/L_HI
+
+# Share tie cells, at most 8 pins on each
+source flow/ties.tcl
+puts [join [share_ties_by_name] \n]
 
 # Size the core for the cells after scan replacement
 set cell_area 0.0

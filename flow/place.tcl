@@ -3,6 +3,7 @@
 source flow/open.tcl
 load_stage $out/$::env(INPUT).odb
 set_dont_use $dont_use
+set_max_fanout 8 [current_design]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -35,6 +36,11 @@ if {[info exists sram_halo]} {
 
 # Place for timing and routability
 global_placement -timing_driven -routability_driven -density $place_density
+
+# Share tie cells again among pins that lie close together
+source flow/ties.tcl
+set tie_report [share_ties_by_place 40]
+puts [join $tie_report \n]
 estimate_parasitics -placement
 foreach inst $pinned {
   $inst setPlacementStatus PLACED
@@ -57,6 +63,7 @@ check_constraints
 
 # Save
 report_stage 6_place
+add_tie_report 6_place $tie_report
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} \
   -digits 3 > $out/6_place_paths.rpt
 save_layout_image $out/6_place.png

@@ -47,7 +47,7 @@ set worst [expr {min([sta::worst_slack_cmd max], [sta::worst_slack_cmd min])}]
 if {$worst < 0} {
   repair_design
   repair_timing -setup -repair_tns 100
-  repair_timing -hold -hold_margin 0.05
+  repair_timing -hold -hold_margin 0.08
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $out/9_route_congestion_repair.rpt
@@ -58,8 +58,9 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < -0.1} {
   error "setup still misses by [sta::time_sta_ui [sta::worst_slack_cmd max]] ns at global route"
 }
 
-# Repair antennas on the global routes
+# Repair antennas on the global routes, then the fanout of the nets that took diodes
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+repair_after_diodes $out/9_route_congestion_diodes.rpt
 run_clean check_placement {check_placement -verbose}
 
 # Route in detail

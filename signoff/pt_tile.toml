@@ -35,3 +35,12 @@ workload = "test=workload"
 what = "constant_output"
 names = ["cand_data[29]", "cand_data[30]", "cand_data[31]"]
 reason = "reserved bits of the candidate word, 0 by the interface"
+
+# Release 1.2 targets on the level's own timing: setup at slow, hold at fast
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.20
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.05

@@ -76,3 +76,12 @@ reason = "read data is held stable while the acknowledge is up, and the port sid
 scheme = "qualified"
 from = ["request_write_data", "request_write", "request_address"]
 reason = "the command is held stable while the request is up, and the core side loads it on the synchronized request"
+
+# Release 1.2 targets on the level's own timing: setup at slow, hold at fast
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.20
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.05
