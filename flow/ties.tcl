@@ -7,8 +7,9 @@
 # goes to the middle of its group.
 set tie_fanout 8
 
-# Load pins of every tie cell of one master whose net reaches no port, with the tie
-# cells and nets removed
+# Load pins of every tie cell of one master, taken off their nets. The tie cells and
+# nets are removed, except a net that reaches a port, which keeps its tie cell for the
+# port alone. Synthesis gives each constant one tie cell for the whole block.
 proc take_tie_loads {master} {
   set block [ord::get_db_block]
   set loads {}
@@ -22,15 +23,15 @@ proc take_tie_loads {master} {
         set net [$iterm getNet]
       }
     }
-    if {$net ne "NULL" && [llength [$net getBTerms]]} {
-      continue
-    }
     if {$net ne "NULL"} {
       foreach iterm [$net getITerms] {
         if {[$iterm getInst] ne $inst} {
           lappend loads $iterm
           $iterm disconnect
         }
+      }
+      if {[llength [$net getBTerms]]} {
+        continue
       }
       odb::dbNet_destroy $net
     }

@@ -115,21 +115,23 @@ set kinds {logic registers buffers clock_tree ties}
 
 # Buffer classes by instance name. The patterns follow the names that buffer_ports,
 # scan stitching, the SRAM pin step, repair_design and repair_timing, hold repair,
-# clock tree synthesis with its dummy loads, the top's clock script and synthesis give,
+# clock tree synthesis with its dummy loads, the clock scripts and synthesis give,
 # in that order. A name that matches none counts as another buffer.
 set buffer_classes {
   port      {^(input|output)\d+$|^scan_(in|out)_buffer_\d+$}
   sram_pin  {^sram_pin_buffer_\d+$}
   repair    {^(fanout|place|wire|max_cap|max_length|split|rebuffer)\d+$}
   hold      {^hold\d+$}
-  clock     {^(clkbuf_|sram_clock_\d+$)}
+  clock     {^(clkbuf_|sram_clock_\d+$|clock_leaf_\d+$)}
   delay     {^delaybuf_}
   trim      {^clock_trim_\d+$}
+  balance   {^clock_(balance|leaf_delay)_\d+$}
   dummy     {^clkload\d+$}
   synthesis {^_\d+_$}
 }
 set class_labels {port "port buffers" sram_pin "SRAM pin buffers" repair "repair and fanout buffers"
   hold "hold buffers" clock "clock tree buffers" delay "clock delay buffers" trim "clock trim buffers"
+  balance "clock balance cells"
   dummy "clock dummy loads" synthesis "synthesized inverters" other "other buffers"}
 
 # Class of one buffer or inverter by its name

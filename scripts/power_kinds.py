@@ -16,6 +16,7 @@ KINDS = [
     ("clock_tree", "clock tree buffers"),
     ("delay", "of which CTS delay buffers"),
     ("trim", "of which trim buffers"),
+    ("balance", "of which balance cells"),
     ("sram_clock", "of which SRAM clock buffers"),
     ("dummy", "of which dummy loads"),
     ("clock_gates", "clock gates"),
@@ -27,9 +28,10 @@ KINDS = [
     ("fill", "fill and antenna cells"),
     ("tiles", "tile macros"),
 ]
-PARTS = {"delay", "trim", "sram_clock", "dummy"}
+PARTS = {"delay", "trim", "balance", "sram_clock", "dummy"}
 
-CLOCK_TREE_NAMES = re.compile(r"^(clkbuf_|delaybuf_|clkload\d+$|clock_trim_\d+$|sram_clock_\d+$)")
+CLOCK_TREE_NAMES = re.compile(
+    r"^(clkbuf_|delaybuf_|clkload\d+$|clock_trim_\d+$|sram_clock_\d+$|clock_(leaf|balance|leaf_delay)_\d+$)")
 REGISTER_CELLS = re.compile(r"^sg13g2_(s?df|dl[hl])[a-z]*_\d+$")
 CLOCK_GATE_CELLS = re.compile(r"^sg13g2_s?lgcp_\d+$")
 TIE_CELLS = re.compile(r"^sg13g2_tie(hi|lo)$")
@@ -67,6 +69,8 @@ def kinds_of(instance, cell):
             return "clock_tree", "delay"
         if instance.startswith("clock_trim_"):
             return "clock_tree", "trim"
+        if instance.startswith(("clock_balance_", "clock_leaf_delay_")):
+            return "clock_tree", "balance"
         if instance.startswith("sram_clock_"):
             return "clock_tree", "sram_clock"
         if instance.startswith("clkload"):
