@@ -529,9 +529,9 @@ the limit of 3%.
 Clock
 ~~~~~
 
-``clk_core`` enters in the west gap of the north edge (x = 792.96 um), with
-the core reset and the scan pins. The plan put it in the gap nearest the
-centre, which is the east gap. The top's tree is built by the tree builder in
+``clk_core`` enters in the west gap of the north edge, with the core reset
+and the scan pins. The plan put it in the gap nearest the centre, which is the
+east gap. The top's tree is built by the tree builder in
 ``flow/cts_pt_top.tcl`` in three parts:
 
 - The macro tree drives the clock pins of the four tiles and the 59 clock
@@ -539,79 +539,76 @@ centre, which is the east gap. The top's tree is built by the tree builder in
   and the capture, compare, head and rank gates of the output stage). Its
   sinks are clustered by four within 100 um. The registers behind each gate
   have a tree of their own.
-- The register tree (``clk_core_regs``) drives the 1,147 registers of the top
-  that no gate clocks. The builder delays it by the insertion delay of the
-  tile's Liberty view, so that the registers of both levels are clocked
-  together.
-- Each SRAM has a ``sg13g2_buf_4`` of its own. The ten SRAM clock pins are
-  taken off the clock before the tree is built, because the builder would put
-  them on the macro tree, far from the capture registers at their pins. Each
+- The register tree (``clk_core_regs``) drives the registers of the top that
+  no gate clocks. The builder delays it by the insertion delay of the tile's
+  Liberty view, so that the registers of both levels are clocked together.
+- Each SRAM has a ``sg13g2_buf_4`` of its own. The SRAM clock pins are taken
+  off the clock before the tree is built, because the builder would put them
+  on the macro tree, far from the capture registers at their pins. Each
   buffer is then placed at the driver of the nearest leaf net of the register
   tree and fed from that driver's input, so it stands level with the leaf
-  buffers. In the release run the seven buffers sit 24 to 61 um from those
-  drivers.
+  buffers.
 
-The builder balances a tile by its latest register, which leaves the mean of
-the tile's registers early, and it balances the gated branches against the
-register tree only in whole delay buffers. A trim step follows. It measures
-each branch at the slow corner on placement estimates: the register tree and
-each gate by the mean arrival of their registers, and each tile by its pin
-arrival plus the mean insertion delay of its registers, which the tile's view
-session writes beside each Liberty view (1.302 ns at slow). Every branch whose
-mean is more than one buffer step ahead of the latest branch gets a
-``sg13g2_buf_4`` in front of it. The step starts at 0.12 ns and is then the
-largest move that one buffer made in the round before. In the release run two rounds added 58 buffers (46 and
-12) against a latest branch of 3.10 ns. Each tile got one and ``u_tile1``
-two, and the register tree got two.
+The tile's tree is built by the same builder (``flow/cts.tcl``). At both
+levels the builder leaves out dummy loads and gives every stage a
+``sg13g2_buf_8``. ``flow/clock_sizing.tcl`` then sizes and balances the tree
+in four steps, all measured at the slow corner on placement estimates:
+
+1. A group of registers that hangs on a trunk stage gets a leaf buffer of its
+   own, so that it is clocked one stage later like its neighbours.
+2. The trunk stages keep ``sg13g2_buf_8``. Every leaf starts at
+   ``sg13g2_buf_2`` and steps up a size while its registers are more than
+   15 ps later than the median leaf of their branch, or down while they are
+   more than 30 ps earlier. A leaf never steps back the way it came. A late
+   leaf already at ``sg13g2_buf_8`` gets a ``sg13g2_buf_16`` driver, and an
+   early one at ``sg13g2_buf_1`` a ``sg13g2_buf_1`` in front of it.
+3. Any clock buffer whose edge at one of its loads is slower than 0.20 ns
+   steps up a size. On placement estimates at slow this keeps the clock
+   slew at the registers under the sign-off limit of 150 ps at typical,
+   which a leaf at 0.27 ns exceeded once routed (164 ps).
+4. The branches are brought to one mean arrival: the registers behind each
+   clock gate, the ungated registers of the register tree, and, at the top,
+   each tile, counted as its pin arrival plus the mean insertion delay of its
+   own registers, which the tile's view session writes beside each Liberty
+   view. The target is the latest branch mean at the start. A branch more
+   than 30 ps early gets, at its clock pin, the longest cell it still lacks:
+   ``sg13g2_dlygate4sd3_1``, ``sg13g2_dlygate4sd1_1`` or one small buffer.
+   The delay of each kind of cell is learned from the rounds before, and a
+   branch pushed more than 30 ps past the target takes the next faster cell.
+   This replaces the trim step of release 1.1, which added ``sg13g2_buf_4``
+   cells of about 0.12 ns at the top only.
 
 ``clk_reg`` has a tree of its own for the 91 registers of the register port.
-The tile's tree is built by the same builder without a trim step
-(``flow/cts.tcl``).
+
+Skew budget
+~~~~~~~~~~~
+
+The flat skew of ``clk_core`` at the slow corner, over every register and
+SRAM clock pin of the block, must be 0.35 ns at most. Each tile and each
+branch of the top spreads around its own mean, and the means spread around
+the target, so the flat skew is at most the widest branch's spread plus the
+spread of the means. The budget gives each term its share:
+
+=========================  =========  ==========================================
+Term                       Budget     Derivation
+=========================  =========  ==========================================
+inside one branch or tile  0.20 ns    leaves within 15 ps late and 30 ps early
+                                      of their branch's median, plus the ends
+                                      that sizing cannot reach, which come from
+                                      trunk wires of different length
+between branch means       0.06 ns    30 ps either side of the target, the
+                                      tolerance of the balance step
+other                      0.06 ns    SRAM clock pins, which no step balances,
+                                      and the difference between placement
+                                      estimates and extracted routes
+total                      0.32 ns    within the 0.35 ns target
+=========================  =========  ==========================================
 
 ``scripts/clock_tree.tcl`` measures the insertion delay at every clock sink
 flat across the hierarchy, on the top's netlist with the four tiles' netlists
-and the sign-off parasitics of both levels. Each figure is midway between the
-early and late arrival. The release run gave the figures below. Scan mode gave
-the same figures, and the typical corner is not measured by the script.
-
-========  ======  ======  ========  =========  ========  ==========
-Clock     Corner  Sinks   Min (ns)  Mean (ns)  Max (ns)  Skew (ns)
-========  ======  ======  ========  =========  ========  ==========
-clk_core  slow    13,878  2.587     2.875      3.060     0.473
-clk_core  fast    13,878  1.067     1.179      1.267     0.200
-clk_reg   slow    91      0.777     0.807      0.876     0.099
-clk_reg   fast    91      0.316     0.327      0.354     0.039
-========  ======  ======  ========  =========  ========  ==========
-
-=================  =====  ========  =========  ========  ==========
-``clk_core``       Sinks  Slow min  Slow mean  Slow max  Fast mean
-sinks                     (ns)      (ns)       (ns)      (ns)
-=================  =====  ========  =========  ========  ==========
-``u_tile0``        2,563  2.694     2.832      2.934     1.162
-``u_tile1``        2,563  2.814     2.952      3.054     1.211
-``u_tile2``        2,563  2.715     2.853      2.956     1.161
-``u_tile3``        2,563  2.720     2.858      2.961     1.172
-top registers      3,616  2.587     2.879      3.060     1.184
-SRAM clock pins    10     2.917     2.970      3.008     1.219
-=================  =====  ========  =========  ========  ==========
-
-The tile means lie within 0.12 ns of each other at slow, with ``u_tile1``
-latest. The SRAMs are clocked 0.09 ns after the mean of the top's registers at
-slow and 0.04 ns after it at fast. The widest branch is the output stage
-(2.587 to 3.041 ns at slow), which also holds the earliest register of the
-domain. Each tile alone spreads over 0.240 ns at slow.
-
-In the release run, sign-off measures each level by itself, with the tiles
-timed by their Liberty views in the top. It gives the mean clock arrival at
-the registers, from which the port budgets count, and the skew:
-
-=====  ============  ========  ===========  ========  ===============
-Level  Clock         Slow      Typical      Fast      Skew
-=====  ============  ========  ===========  ========  ===============
-tile   ``clk_core``  1.443 ns  0.899 ns     0.598 ns  0.240 ns
-top    ``clk_core``  2.881 ns  1.786 ns     1.185 ns  0.471 ns
-top    ``clk_reg``   0.808 ns  0.500 ns     0.327 ns  not reported
-=====  ============  ========  ===========  ========  ===============
+and the sign-off parasitics of both levels, prints each term of the budget,
+and fails over 0.35 ns. Each figure is midway between the early and late
+arrival. The release run's figures are in *Release 1.2* below.
 
 Timing budgets
 --------------
@@ -885,3 +882,38 @@ buffers changes. The top's cases of release 1.0 come out of the patched model
 unchanged, and the ``regmap`` run is the one earlier run whose checks the cut
 changes, because it treated ``0x000B`` as unmapped. Bits [28:25] of the
 segment ports are no longer on the top's list of unread inputs.
+
+Release 1.2
+-----------
+
+Release 1.2 has the function of release 1.1, with the quality cut in the RTL,
+and recovers the power, cells and clock spread that release 1.0 left behind.
+The pins keep their names, sides, order and layers. The macro and tile
+arrangement, the channel rule, the power grid design, the routing layers, the
+17 scan chains, the constraints and the latencies stay as released.
+
+=====================  ========================================================
+Change                 What it does
+=====================  ========================================================
+offset tables          read only for a present segment while ``RUN`` is 1, and
+                       on every register access (see Feeder), proved equal to
+                       release 1.1 where the outputs are used
+tie cells              shared by at most 8 pins, the Liberty fanout, grouped by
+                       name before the floorplan sizes the core and by place,
+                       within 40 um of a seed pin, after global placement
+clock trees            sized by level and balanced by branch (see Clock), with
+                       no dummy loads and no trim step
+fanout                 every driver held to 8 loads through placement and
+                       routing, the tiles' outputs included, and the nets that
+                       antenna diodes take over the limit repaired before
+                       detailed routing
+hold margin            0.08 ns at clock tree repair, so that each level keeps
+                       0.05 ns once routed and extracted
+outlines               derived from the starting utilization (58% tile, 52%
+                       top) on the new cell area, as the floorplan scripts do
+=====================  ========================================================
+
+Sharing the tie cells removes about 2,100 cells from each tile and 3,900 from
+the top. The floorplan sizes each core from the cell area after tie repair, so
+both outlines shrink, and the pins move with the edges. The *Integration
+notes* give the new outlines.
