@@ -28,7 +28,7 @@ proc hold_fanout {} {
 
 # Repair the nets that antenna diodes took over a limit, the scan enable included, which
 # the constraints hold constant, and route globally again. Incremental routing stopped
-# here on an inconsistent parasitics state.
+# here on an inconsistent parasitics state. The tile routes again in a minute.
 proc repair_after_diodes {congestion_report} {
   estimate_parasitics -placement
   unset_case_analysis [get_ports scan_en]

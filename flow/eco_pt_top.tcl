@@ -26,11 +26,14 @@ foreach inst [$block getInsts] {
 }
 
 # Repair slew, capacitance and fanout, with capacitance held to 80% of its limits in
-# this session. Slews are left at their Liberty limits: held to 1 ns, as they were while
+# this session, and the fanout of the scan enable too, which the constraints hold
+# constant. Slews are left at their Liberty limits: held to 1 ns, as they were while
 # the estimates missed the extraction by 1.2 ns, the repair touched 2,500 cells here
 # and the incremental global route failed on congestion.
 global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
 repair_design -cap_margin 20
+set_case_analysis 0 [get_ports scan_en]
 
 # Give a strong buffer to every net that still breaks a slew or capacitance limit on
 # its extracted wire. repair_design judges its fixes by placement estimates, which miss

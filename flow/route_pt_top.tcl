@@ -93,9 +93,10 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < -0.1} {
   error "setup still misses by [sta::time_sta_ui [sta::worst_slack_cmd max]] ns at global route"
 }
 
-# Repair antennas on the global routes, then the fanout of the nets that took diodes
+# Repair antennas on the global routes. The nets that the diodes take over the fanout
+# limit are repaired on the extracted routes (flow/eco_pt_top.tcl), because a second
+# global route of the whole top here ended in congestion.
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
-repair_after_diodes $out/9_route_congestion_diodes.rpt
 run_clean check_placement {check_placement -verbose}
 
 # Route in detail
