@@ -175,6 +175,8 @@ proc split_mixed_stages {leaf_size} {
       $iterm connect $branch
     }
   }
+  detailed_placement
+  estimate_parasitics -placement
   return "$split groups of registers on trunk stages given a leaf of their own"
 }
 
@@ -292,6 +294,7 @@ proc balance_leaf_ends {tolerance} {
   dict for {name driver} $stronger {
     resize_cell $driver sg13g2_buf_16
   }
+  detailed_placement
   estimate_parasitics -placement
   return [format "leaf ends: %d drivers of late leaves made sg13g2_buf_16, %d early leaves delayed" \
     [dict size $stronger] $delayed]
@@ -329,16 +332,34 @@ proc repair_clock_slews {limit rounds} {
   return $lines
 }
 
+# Take a cell out of a clock net, joining its loads to its input net
+proc remove_clock_cell {cell} {
+  set input [[$cell findITerm A] getNet]
+  set output [[$cell findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $cell} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $output
+}
+
 # Delay each early branch at its clock pin, a cell at a time, until every branch mean is
 # within the tolerance (ns) of the latest one at the start. A branch is the registers
 # behind a clock gate, the registers of the root, given as the input pins of the root's
-# register tree, or a hardened block, given as its clock pin and the mean insertion
-# delay inside it. Each round adds the longest cell that the branch still lacks, each
-# cell's delay taken as the mean of its estimate and what the round before observed. A
-# branch pushed past the target takes a faster cell at its pin instead.
+# register tree, or a block, given as the clock pin it is measured at, the pin that
+# takes the cell and the mean insertion delay inside it. The first estimates of the
+# cells' delays are those learned on the development runs. Each round adds the longest
+# cell that the branch still lacks, each cell's delay taken as the mean of its estimate
+# and what the round before observed. A branch pushed past the target takes a faster
+# cell at its pin instead, or loses that cell once it is the fastest. Each round is
+# legalized before it is measured, because a chain of small cells scattered by
+# legalization came out 0.14 ns late.
 proc balance_branches {tolerance rounds {blocks {}} {root_pins {}}} {
-  set estimate {sg13g2_dlygate4sd3_1 0.60 sg13g2_dlygate4sd1_1 0.30 sg13g2_buf_1 0.10 sg13g2_buf_2 0.085
-    sg13g2_buf_4 0.075}
+  set estimate {sg13g2_dlygate4sd3_1 0.80 sg13g2_dlygate4sd1_1 0.20 sg13g2_buf_1 0.09 sg13g2_buf_2 0.085
+    sg13g2_buf_4 0.095}
   set faster {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1
     sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8}
   set lines {}
@@ -357,9 +378,9 @@ proc balance_branches {tolerance rounds {blocks {}} {root_pins {}}} {
         dict set pins root $root_pins
       }
     }
-    foreach {iterm inside} $blocks {
-      dict set means $iterm [expr {[block_pin_arrival $iterm] + $inside}]
-      dict set pins $iterm [list $iterm]
+    foreach {measured delayed inside} $blocks {
+      dict set means $measured [expr {[block_pin_arrival $measured] + $inside}]
+      dict set pins $measured [list $delayed]
     }
     if {$target eq ""} {
       set target [tcl::mathfunc::max {*}[dict values $means]]
@@ -383,11 +404,15 @@ proc balance_branches {tolerance rounds {blocks {}} {root_pins {}}} {
       if {$lack < -$tolerance} {
         foreach pin $branch_pins {
           set driver [net_driver [$pin getNet]]
-          if {$driver ne "" && [string match clock_balance_* [$driver getName]] &&
-              [dict exists $faster [[$driver getMaster] getName]]} {
-            resize_cell $driver [dict get $faster [[$driver getMaster] getName]]
-            incr faster_now
+          if {$driver eq "" || ![string match clock_balance_* [$driver getName]]} {
+            continue
           }
+          if {[dict exists $faster [[$driver getMaster] getName]]} {
+            resize_cell $driver [dict get $faster [[$driver getMaster] getName]]
+          } else {
+            remove_clock_cell $driver
+          }
+          incr faster_now
         }
         continue
       }
@@ -413,6 +438,7 @@ proc balance_branches {tolerance rounds {blocks {}} {root_pins {}}} {
     if {!$added_now && !$faster_now} {
       break
     }
+    detailed_placement
     estimate_parasitics -placement
   }
   lappend lines "branch cell delays learned: $estimate"

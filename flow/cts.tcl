@@ -33,7 +33,7 @@ if {$regs_net eq "NULL"} {
   error "the tree builder left no net clk_core_regs at the root of the register tree"
 }
 set root_pins [lmap iterm [$regs_net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
-lappend sizing {*}[balance_branches 0.03 6 {} $root_pins]
+lappend sizing {*}[balance_branches 0.03 8 {} $root_pins]
 puts [join $sizing \n]
 detailed_placement
 estimate_parasitics -placement

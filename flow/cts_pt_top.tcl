@@ -158,8 +158,9 @@ proc tile_mean_insertion {corner} {
 }
 
 # Size the trees by level and balance their branches: the registers behind each clock
-# gate, the ungated registers at the root of the register tree, and each tile, whose
-# registers lie behind its clock pin by the mean insertion delay of its own tree
+# gate, the ungated registers at the root of the register tree, each SRAM, and each
+# tile, whose registers lie behind its clock pin by the mean insertion delay of its own
+# tree
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set tree_built [clock_arrivals clk_core]
@@ -169,10 +170,26 @@ if {$regs_net eq "NULL"} {
   error "the tree builder left no net clk_core_regs at the root of the register tree"
 }
 set root_pins [lmap iterm [$regs_net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
-set tiles {}
+set blocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "pt_tile"} {
-    lappend tiles [$inst findITerm clk_core] [tile_mean_insertion slow]
+    set pin [$inst findITerm clk_core]
+    lappend blocks $pin $pin [tile_mean_insertion slow]
+  }
+}
+
+# Each SRAM counts as a branch too, measured at its clock pin and delayed in front of its
+# own clock buffer. Left out, the SRAMs came 0.29 ns ahead of the registers' mean once
+# the leaves were sized.
+foreach inst [$block getInsts] {
+  if {![string match sram_clock_* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend blocks $iterm [$inst findITerm A] 0.0
+      break
+    }
   }
 }
 set sizing [list [split_mixed_stages sg13g2_buf_2] [size_clock_levels sg13g2_buf_8 sg13g2_buf_2]]
@@ -180,7 +197,7 @@ lappend sizing {*}[balance_leaves 0.015 6]
 lappend sizing [balance_leaf_ends 0.015]
 lappend sizing {*}[balance_leaves 0.015 3]
 lappend sizing {*}[repair_clock_slews 0.20 4]
-lappend sizing {*}[balance_branches 0.03 8 $tiles $root_pins]
+lappend sizing {*}[balance_branches 0.03 12 $blocks $root_pins]
 puts [join $sizing \n]
 
 # Reread the constraints on the built tree, so that the port budgets count from the
