@@ -62,7 +62,7 @@ $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.sum
 	  || { tail -25 $(BUILD)/$(1)/1_synth.log; exit 1; }
 	@cat $(BUILD)/$(1)/1_synth.rpt
 
-$(BUILD)/$(1)/2_floorplan.sum: $(BUILD)/$(1)/1_synth.v flow/floorplan.tcl flow/floorplan_$(1).tcl \
+$(BUILD)/$(1)/2_floorplan.sum: $(BUILD)/$(1)/1_synth.v flow/floorplan.tcl flow/floorplan_$(1).tcl flow/ties.tcl \
   flow/settings_$(1).tcl constraints/$(1)_func.sdc $(SESSION) $(2) $(OUTLINE_FROM_$(1)) FORCE
 	$$(stamp)
 
@@ -84,7 +84,7 @@ $(BUILD)/$(1)/5_grid.sum: $(BUILD)/$(1)/4_scan.odb flow/grid.tcl flow/grid_$(1).
 $(BUILD)/$(1)/5_grid.odb: $(BUILD)/$(1)/5_grid.sum
 	$$(call openroad_stage,$(1),flow/grid.tcl,4_scan)
 
-$(BUILD)/$(1)/6_place.sum: $(BUILD)/$(1)/5_grid.odb flow/place.tcl flow/settings_$(1).tcl \
+$(BUILD)/$(1)/6_place.sum: $(BUILD)/$(1)/5_grid.odb flow/place.tcl flow/ties.tcl flow/settings_$(1).tcl \
   constraints/$(1)_func.sdc $(SESSION) FORCE
 	$$(stamp)
 

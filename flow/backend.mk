@@ -14,7 +14,7 @@ $(TILE)/7_stitch.odb: $(TILE)/7_stitch.sum
 	$(call openroad_stage,pt_tile,flow/stitch.tcl,6_place)
 
 # Clock tree and timing repair
-$(TILE)/8_cts.sum: $(TILE)/7_stitch.odb flow/cts.tcl $(BACKEND) $(TILE_STAGE_INPUTS) FORCE
+$(TILE)/8_cts.sum: $(TILE)/7_stitch.odb flow/cts.tcl flow/clock_sizing.tcl $(BACKEND) $(TILE_STAGE_INPUTS) FORCE
 	$(stamp)
 
 $(TILE)/8_cts.odb: $(TILE)/8_cts.sum
@@ -87,7 +87,7 @@ $(TOP)/7_stitch.odb: $(TOP)/7_stitch.sum
 	$(call openroad_stage,pt_top,flow/stitch.tcl,6_place)
 
 # Clock trees balanced against the tiles' own insertion delay, and timing repair
-$(TOP)/8_cts.sum: $(TOP)/7_stitch.odb flow/cts_pt_top.tcl $(BACKEND) $(TOP_STAGE_INPUTS) FORCE
+$(TOP)/8_cts.sum: $(TOP)/7_stitch.odb flow/cts_pt_top.tcl flow/clock_sizing.tcl $(BACKEND) $(TOP_STAGE_INPUTS) FORCE
 	$(stamp)
 
 $(TOP)/8_cts.odb: $(TOP)/8_cts.sum
