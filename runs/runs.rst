@@ -7,7 +7,9 @@ excludes SRAMs. For a routed top, "GR / extr." gives setup at the slow corner
 after the repair at global route and once the routes are extracted at maximum
 RC, before the ECO. For the quality cut (rows ``qc-``), it gives setup at
 the slow corner once the ECO is routed and extracted, before and after the
-repair on those routes. A dash marks a figure that the stage does not give.
+repair on those routes. Rows ``r12-`` are the development runs of release 1.2,
+whose tile row is its second sign-off run. A dash marks a figure that the stage
+does not give.
 
 ============  =======  ============  ======  ======  ======  ===============  ========  ===  =======  ========================
 Run           Level    Stage         WNS     TNS     Hold    GR / extr.       Overflow  DRC  Area     Record
@@ -44,4 +46,11 @@ reset-leaves  pt_top   sign-off      +0.158  0       +0.089  -0.326 / +0.076  0 
 qc-release-2  pt_tile  sign-off      +1.466  0       +0.046  --               0         0    312,059  ``quality_cut.rst``
 qc-release-2  pt_top   sign-off      +0.345  0       +0.091  +0.026 / -0.400  0         0    444,998  ``quality_cut.rst``
 qc-release-2  pt_top   ECO signoff   +0.158  0       +0.089  -0.326 / +0.076  0         0    448,275  ``quality_cut.rst``
+r12-tile-1    pt_tile  sign-off      +1.232  0       +0.089  --               0         0    288,730  ``recovery.rst``
+r12-top-1     pt_top   global route  --      --      --      --               > 0       --   --       ``recovery.rst``
+r12-top-2     pt_top   global route  --      --      --      --               > 0       --   --       ``recovery.rst``
+r12-top-3     pt_top   global route  --      --      --      --               0         --   --       ``recovery.rst``
+r12-top-4     pt_top   ECO           -0.265  -0.265  +0.026  -0.021 / -0.576  0         0    418,058  ``recovery.rst``
+r12-release   pt_tile  sign-off      +1.259  0       +0.084  --               0         0    288,390  ``recovery.rst``
+r12-release   pt_top   sign-off      +0.041  0       +0.110  +0.125 / -0.402  0         0    420,690  ``recovery.rst``
 ============  =======  ============  ======  ======  ======  ===============  ========  ===  =======  ========================
