@@ -87,8 +87,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "$split_stages clock stages over the fanout limit split in two"
-estimate_parasitics -placement
-read_corner_spef $out/$::env(INPUT).spef
 
 # Repair slew, capacitance and fanout, with capacitance held to 80% of its limits in
 # this session, and the fanout of the scan enable too, which the constraints hold
