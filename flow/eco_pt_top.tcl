@@ -25,74 +25,12 @@ foreach inst [$block getInsts] {
   dict set was [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# Route only what changes from here on
-global_route -start_incremental
-
-# Remove the buffers that repair left driving nothing, and route their inputs again
-set unloaded 0
-set freed {}
-foreach inst [$block getInsts] {
-  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set output [[$inst findITerm X] getNet]
-  if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} {
-    continue
-  }
-  set input [[$inst findITerm A] getNet]
-  if {$input ne "NULL"} {
-    lappend freed $input
-  }
-  odb::dbInst_destroy $inst
-  if {$output ne "NULL"} {
-    odb::dbNet_destroy $output
-  }
-  incr unloaded
-}
-puts "$unloaded buffers that drove nothing removed"
-
-# Split every clock stage that drives more than the Liberty fanout, with a copy of the
-# stage beside the half of its loads furthest along the die. The tree builder left the
-# root of the rank gate's tree driving 16 branches.
-set split_stages 0
-foreach inst [$block getInsts] {
-  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set output [[$inst findITerm X] getNet]
-  if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
-    continue
-  }
-  set loads [lmap iterm [$output getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
-  if {[llength $loads] <= 8} {
-    continue
-  }
-  set loads [lsort -command {apply {{a b} {
-    lassign [$a getAvgXY] found ax ay
-    lassign [$b getAvgXY] found bx by
-    expr {$ax + $ay < $bx + $by ? -1 : ($ax + $ay > $bx + $by)}}}} $loads]
-  set half [lrange $loads [expr {[llength $loads] / 2}] end]
-  set name "clock_split_[incr split_stages]"
-  set copy [odb::dbInst_create $block [$inst getMaster] $name]
-  lassign [$inst getLocation] x y
-  $copy setLocation $x $y
-  $copy setPlacementStatus PLACED
-  set branch [odb::dbNet_create $block ${name}_net]
-  $branch setSigType CLOCK
-  [$copy findITerm A] connect [[$inst findITerm A] getNet]
-  [$copy findITerm X] connect $branch
-  foreach iterm $half {
-    $iterm disconnect
-    $iterm connect $branch
-  }
-}
-puts "$split_stages clock stages over the fanout limit split in two"
-
 # Repair slew, capacitance and fanout, with capacitance held to 80% of its limits in
 # this session, and the fanout of the scan enable too, which the constraints hold
 # constant. Slews are left at their Liberty limits: held to 1 ns, as they were while
 # the estimates missed the extraction by 1.2 ns, the repair touched 2,500 cells here
 # and the incremental global route failed on congestion.
+global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
@@ -199,9 +137,6 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
-}
-foreach net $freed {
-  dict set touched [$net getName] $net
 }
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
