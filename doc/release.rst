@@ -222,7 +222,14 @@ top floorplan check                          fail, aspect 1.707 against 1.60 wit
 The top's sign-off in that run was stopped by mistake after eight minutes and
 run again on the same build with its own ``--out``; the verdict above is that
 of the second run. ``make handoff`` then built and read back the views of
-both levels on that build. @@RERUN_RELEASE@@
+both levels on that build.
+
+The top's repair stage was then changed to remove a buffer that drove nothing
+and to split the 16-branch clock stage, and run again from that stage on a
+copy of the build (ec0ba6f). It fixed the fanout and the cell count, but
+sign-off failed setup at slow (-0.209 ns, inside the output stage) and the
+slew of two pins, so the change was taken back and the release stands at the
+build inputs of fe326b6.
 
 Main figures
 ------------

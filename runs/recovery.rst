@@ -161,13 +161,32 @@ synchronizer: 3.0 ns of input budget from the registers' mean arrival, then a
 0.587 ns hold buffer (``sg13g2_dlygate4sd3_1``) that hold repair put on the
 port and a ``sg13g2_buf_1`` port buffer.
 
+Repair stage rerun
+------------------
+
+The top's repair stage (``flow/eco_pt_top.tcl``) was changed to remove the
+buffers that drive nothing and to split every clock stage over the fanout
+limit, and run from ``9_route`` on a copy of the release build (ec0ba6f).
+Its first try stopped on the database edits::
+
+   [ERROR EST-0104] inconsistent parasitics state
+
+With the estimates and the extraction read again after the edits it ran
+through, but the top's sign-off came out worse::
+
+   fail setup/func/slow_1p08V_125C: -0.20887 ns (at least 0), u_output.position[2]$_DFF_PN0_/Q to u_output.head[26]$_DFF_P_/D
+   fail slew/func/slow_1p08V_125C: 2 pins over; worst _14443_/A 2.529 ns (at most 2.507)
+   SIGNOFF FAIL pt_top (not signed off): 27 passed; failed: slack, electrical, goals, record
+
+Its fanout and cell count passed, but the change was taken back.
+
 Cells
 -----
 
 ``scripts/cell_counts.tcl`` stopped on the release run's unloaded top buffer
-before its tables. On the top rebuilt from its repair stage (below), which
-removes that buffer, it passes, and its tables give the classes before and
-after (release 1.1 from its release build, routed ECO top)::
+before its tables. On the top of the repair-stage rerun above, which
+removes that buffer and changes nothing before it, it passes, and its tables
+give the classes before and after (release 1.1 from its release build, routed ECO top)::
 
    cell_counts: FAIL, 92115 cells placed in 4 tiles and the top, outside 76950 to 85050
    cell_counts: PASS, 79989 cells placed in 4 tiles and the top, within 76950 to 85050
