@@ -258,6 +258,8 @@ Open items
 - The rows of ``signoff/pending``: the top's clock skew, flat setup, own
   setup, fanout, floorplan aspect and the electrical fanout of its rank
   clock tree.
+- The pin order of the top changed on the west edge and in the north west
+  group; names, edges and layers are kept (``signoff/pending``).
 - The tree builder's delay chains at the top (110 ``sg13g2_buf_8``) remain;
   the balance step works around them.
 - The offset-table proof covers one feeder, in functional mode, at the

@@ -352,6 +352,12 @@ release run, read from its placed and routed databases and reports. The flow
 sizes each core from the synthesized cells at the starting utilization, so
 both levels came out smaller than the first cut under `Area`_.
 
+Those are release 1.0's figures. Release 1.2 derives both outlines again from
+its smaller cell area (section Release 1.2): the top die is 2,529.12 x
+1,481.76 um and the tile die 522.24 x 941.22 um. The macros and tiles keep
+their arrangement, with the SRAMs 64.26 um lower, and the *Integration
+notes* give the pins and supply straps as built in release 1.2.
+
 Top
 ~~~
 
