@@ -4,15 +4,25 @@ Integration notes
 ``pt_top`` is the momentum stage of the track-trigger ASIC, delivered as one
 hard block for IHP SG13G2. It takes the segment streams of the inner, middle
 and outer superlayers from the segment finders, and sends eight track words
-per event to the track merger at a fixed latency. Four instances of the
-triplet tile ``pt_tile`` are placed inside it and need no action from you.
+per event to the track merger at a fixed latency. A segment whose quality is
+below a programmed threshold for its superlayer is dropped at the input. Four
+instances of the triplet tile ``pt_tile`` are placed inside it and need no
+action from you.
 
-These notes list what the chip must provide and what it can rely on. The
-ports, word formats, cycle timing and register map are defined in the document
-*Interface*, and the design is described in the *Momentum stage
-specification*. Release 1.1 adds a quality cut on the segments to release
-1.0, and the notes say where that changes what you must do. The ports, the
-outline and the timing budgets are the same in both releases.
+These notes are for release 1.2 and list what the chip must provide and what
+it can rely on. The ports, word formats, cycle timing and register map are
+defined in the document *Interface*, and the design is described in the
+*Momentum stage specification*. Release 1.2 has the function of release 1.1,
+and the segment quality cut is part of its design. Release 1.1 made the cut
+as an ECO on the routed top of release 1.0, and release 1.2 is built again
+as a whole from its RTL.
+
+The ports keep their names, edges and layers, and the timing budgets are
+those of release 1.1. The outline is new. Each level is sized from its own
+cell area at the starting utilization, and release 1.2 has fewer cells, so
+the top's die is 2,529.12 x 1,481.76 um against 2,529.12 x 1,546.02 um in
+release 1.1, and the pins moved with the edges. Take the LEF view of release
+1.2. `Floorplan`_ lists what moved.
 
 Ports and timing budgets
 ------------------------
@@ -55,11 +65,10 @@ within the budgets above. In functional mode the reset and scan ports have
 40% of their clock's period, and in scan shift every port has 40% of the
 40 ns period each way.
 
-Release 1.0 does not read the quality bits of the segment words
-(``seg_*_data[28:25]``), so those 12 inputs have neither a port buffer nor an
-antenna diode there. Release 1.1 reads them, and each now has a port buffer
-and an edge antenna diode like every other read input. Drive them as you
-drive the rest of the segment word.
+The quality cut reads the quality bits of the segment words
+(``seg_*_data[28:25]``), so each of these 12 inputs has a port buffer and an
+edge antenna diode like every other read input. Drive them as you drive the
+rest of the segment word.
 
 Clocks and resets
 -----------------
@@ -80,27 +89,34 @@ clock arrival at the top's own registers, from which the port budgets count
 (``clock_arrival`` in the sign-off report). The second is the largest offset
 of a port register from that mean (the sign-off ``clocks`` check). The last
 three cover every clock sink of the block, the tiles' registers and the SRAMs
-included, timed flat across the hierarchy (``scripts/clock_tree.tcl``). Scan
-mode gives the same figures. The flat script does not run the typical corner,
-which is marked with a dash.
+included, timed flat across the hierarchy (``scripts/clock_tree.tcl``). The
+flat script does not run the typical corner, which is marked with a dash.
 
 ============  =======  =========  ===========  =========  =========  =========
 Clock pin     Corner   Mean, top  Port         Min, all   Mean, all  Max, all
                        registers  registers    sinks      sinks      sinks
                        (ns)       within (ns)  (ns)       (ns)       (ns)
 ============  =======  =========  ===========  =========  =========  =========
-``clk_core``  slow     2.881      0.139        2.587      2.875      3.060
-``clk_core``  typical  1.786      0.082        --         --         --
-``clk_core``  fast     1.185      0.058        1.067      1.179      1.267
-``clk_reg``   slow     0.808      0.068        0.777      0.807      0.876
-``clk_reg``   typical  0.500      0.042        --         --         --
-``clk_reg``   fast     0.327      0.027        0.316      0.327      0.354
+``clk_core``  slow     3.474      0.383        3.285      3.473      4.448
+``clk_core``  typical  2.159      0.312        --         --         --
+``clk_core``  fast     1.437      0.271        1.338      1.410      2.161
+``clk_reg``   slow     0.859      0.045        0.834      0.859      0.904
+``clk_reg``   typical  0.530      0.027        --         --         --
+``clk_reg``   fast     0.345      0.016        0.336      0.345      0.361
 ============  =======  =========  ===========  =========  =========  =========
 
-The earliest ``clk_core`` sink is a register of the output stage. The
-tiles' registers are clocked from 2.694 to 3.054 ns at slow. The *Momentum
-stage specification*, section Clock, describes the tree and gives the figures
-of each tile and of the SRAMs.
+Scan mode gives the same figures. The earliest and the latest ``clk_core``
+sinks are both registers of the output stage, and the tiles' registers are
+clocked from 3.286 to 3.651 ns at slow. The flat skew of ``clk_core`` at slow
+is therefore 1.163 ns over 13,902 sinks, which misses the specification's
+0.35 ns. Most of it lies in one gated branch of the output stage
+(``u_output.gen_capture[3].u_capture_gate``, 204 registers from 3.285 to
+4.448 ns). Each tile spreads by 0.201 ns and the branch means of the top by
+0.238 ns.
+
+The *Momentum stage specification*, section Clock, describes the tree, and
+its section Skew budget shares the skew of ``clk_core`` out between the tiles,
+the branches of the top and the SRAMs.
 
 Both resets are active low. You may assert them asynchronously and release
 them at any time, because each is synchronized inside the block by a two-flop
@@ -137,10 +153,11 @@ The segment finders must meet the following rules on every stream.
   before the current event has closed on all three. Such a word is dropped
   as an alignment error.
 
-Only the first four segments of each sector, layer and event are evaluated.
-Later ones are dropped and counted in ``OVERFLOWS``. In release 1.1 these are
-the first four segments that pass the quality cut. The streams have no
-backpressure, so a rule that is broken costs data, never a stall.
+Only the first four segments of each sector, layer and event that pass the
+quality cut are evaluated. Later ones are dropped and counted in
+``OVERFLOWS``. A segment that the cut drops is treated as an idle cycle, so it
+takes no slot and is not counted. The streams have no backpressure, so a rule
+that is broken costs data, never a stall.
 
 Programming
 -----------
@@ -156,9 +173,9 @@ Bring the block up in this order:
    separators arrive ``k`` cycles later than another's gets a depth ``k``
    smaller, so that the three separators of an event leave the buffers
    together.
-4. In release 1.1, write ``QUAL_MIN`` with the lowest quality that each
-   superlayer must have to be kept. A field of 0 keeps every segment of its
-   superlayer, and 0 is the reset value.
+4. Write ``QUAL_MIN`` with the lowest quality that each superlayer must have
+   to be kept. A field of 0 keeps every segment of its superlayer, and 0 is
+   the reset value.
 5. Read ``STATUS`` and check that ``CONFIG`` is 0.
 6. Write ``CTRL.RUN`` to 1.
 
@@ -178,38 +195,34 @@ while ``RUN`` is 1 is acknowledged, does nothing, reads 0 and sets
 ``STATUS.CONFIG``. Write ``CTRL.RUN`` to 1 again when you are done, and the
 fill mask starts over.
 
-The ID register is the same in both releases. To find out whether a block has
-the quality cut, write a nonzero value to ``QUAL_MIN`` with ``RUN`` at 0 and
-read it back. Release 1.0 returns 0, because ``0x000B`` is unmapped there.
-
 Track merger
 ------------
 
-In release 1.1, the track word's inner, middle and outer indices count only
-the segments of their sector, layer and event that pass the quality cut, in
-arrival order. A cut segment takes no index. With the cut on, the track
-merger must therefore apply the same ``QUAL_MIN`` thresholds when it resolves
-an index to a segment. It counts, in arrival order, only the segments of that
-sector and layer whose quality is at least the layer's threshold. If it
-counted every segment, an index would name the wrong segment whenever a cut
-one came before it. With ``QUAL_MIN`` at 0 nothing is cut, and the indices
-count every segment, as in release 1.0, which has no cut.
+The track word's inner, middle and outer indices count only the segments of
+their sector, layer and event that pass the quality cut, in arrival order. A
+cut segment takes no index. With the cut on, the track merger must therefore
+apply the same ``QUAL_MIN`` thresholds when it resolves an index to a
+segment. It counts, in arrival order, only the segments of that sector and
+layer whose quality is at least the layer's threshold. If it counted every
+segment, an index would name the wrong segment whenever a cut one came before
+it. With ``QUAL_MIN`` at 0 nothing is cut, and the indices count every
+segment.
 
 Floorplan
 ---------
 
-The block was built as below in the release run. The *Momentum stage
-specification*, section Floorplan, gives the positions of the macros and the
-keep-outs.
+The block was built as below in the release run of release 1.2. The
+*Momentum stage specification*, section Floorplan, gives the positions of the
+macros and the keep-outs.
 
 =====================  =======================================================
 Item                   As built
 =====================  =======================================================
-die                    2,529.12 x 1,546.02 um (1.64:1), with the core of
-                       2,509.92 x 1,530.90 um at (9.60, 7.56)
-segment pins           west edge, Metal3, y = 1,278.48 to 1,388.52 um
-track pins             east edge, Metal3, y = 980.28 to 1,007.16 um
-west group             north edge, Metal4, x = 744.96 to 840.96 um:
+die                    2,529.12 x 1,481.76 um (1.71:1), with the core of
+                       2,509.92 x 1,466.64 um at (9.60, 7.56)
+segment pins           west edge, Metal3, y = 1,213.80 to 1,323.84 um
+track pins             east edge, Metal3, y = 954.24 to 981.12 um
+west group             north edge, Metal4, x = 775.68 to 840.96 um:
                        ``clk_core``, ``rst_core_n``, ``scan_*`` and
                        ``reg_wdata``
 east group             north edge, Metal4, x = 1,548.48 to 1,598.40 um:
@@ -219,45 +232,83 @@ signal routing         Metal2 to Metal5
 power grid             Metal1 rails, TopMetal1 and TopMetal2, Metal5 over the
                        SRAMs
 supply pins            ``VDD`` and ``VSS``, TopMetal2 straps 2.20 um wide
-                       across the core (x = 9.60 to 2,519.52 um), 20 of
-                       ``VDD`` and 21 of ``VSS``, each supply every 75.60 um
+                       across the core (x = 9.60 to 2,519.52 um), 19 of
+                       ``VDD`` and 20 of ``VSS``, each supply every 75.60 um
 =====================  =======================================================
 
-The top ``VSS`` strap is at y = 1,533.16 um and the top ``VDD`` strap
-37.80 um below it. The north pins are 0.96 um apart within each group. The
-plan was a core of about 2,520 x 1,560 um, with the same pin edges and
-layers. The LEF view under `Hand-off views`_ holds the outline, the pins and
-the obstructions.
+The lowest ``VSS`` strap is at y = 21.16 um, the top ``VSS`` strap at
+y = 1,457.56 um and the top ``VDD`` strap 37.80 um below it. The north pins
+are 0.96 um apart within each group. The plan was a core of about
+2,520 x 1,560 um, with the same pin edges and layers. The LEF view under
+`Hand-off views`_ holds the outline, the pins and the obstructions.
+
+Release 1.2 keeps the pin names, edges and layers of release 1.1, the
+arrangement and orientation of the macros and tiles, and the design of the
+power grid. Its tie cells are shared, so both levels have fewer cells, and
+the floorplan sizes each core from its cell area at the specification's
+starting utilization (58% for the tile, 52% for the top). Both dies therefore
+shrank, the top's in height only, and the pins moved with the edges. The
+table below gives what moved, with release 1.1's figures from its final
+databases.
+
+==================  ============================  ============================
+Item                Release 1.1                   Release 1.2
+==================  ============================  ============================
+tile die            536.64 x 967.68 um,           522.24 x 941.22 um,
+                    519,296 um2                   491,543 um2
+top die             2,529.12 x 1,546.02 um,       2,529.12 x 1,481.76 um,
+                    3,910,070 um2                 3,747,549 um2
+top core            2,509.92 x 1,530.90 um        2,509.92 x 1,466.64 um
+segment pins        y = 1,278.48 to 1,388.52 um   y = 1,213.80 to 1,323.84 um
+track pins          y = 980.28 to 1,007.16 um     y = 954.24 to 981.12 um
+west group          x = 744.96 to 840.96 um       x = 775.68 to 840.96 um
+east group          x = 1,548.48 to 1,598.40 um   x = 1,548.48 to 1,598.40 um
+supply straps       20 ``VDD`` and 21 ``VSS``,    19 ``VDD`` and 20 ``VSS``,
+                    y = 21.16 to 1,533.16 um      y = 21.16 to 1,457.56 um
+==================  ============================  ============================
+
+Against release 1.1, the north edge is 64.26 um lower, the track pins are
+26.04 um lower, and the segment pins other than the quality bits are 54.60 to
+64.68 um lower. The track pins and the east group on the north edge keep
+their order, and the east group keeps its x positions. The pin order changed
+in two places:
+
+- On the west edge, the quality bits of each stream (``seg_*_data[28:25]``)
+  now sit among the other bits of their stream. Release 1.1 kept them at the
+  north end of the edge, with the unread bits 24, 30 and 31, where release
+  1.0 had placed them as unread inputs.
+- The 69 pins of the west group on the north edge are in a new order, and the
+  group starts 30.72 um further east.
+
+Take every pin position from the LEF view of release 1.2, not from release
+1.1.
 
 Plan no chip routing over the block, because it uses every layer up to
 TopMetal2. Connect the chip grid to the TopMetal2 supply pins.
 
 The block carries no metal fill, so the chip's fill must bring it to the
-kit's minimum densities. Over the whole top, the layout of the release run
-has Activ at 33.1%, Metal1 at 26.5%, Metal2 to Metal4 at 11 to 14%, Metal5
-at 30.3% and each top metal at 5.8%, against minimums of 35% (25% for the top
-metals). No layer is over its maximum. ``make density`` gives the figures of
-each level (``runs/density.rst``).
+kit's minimum densities. ``make density`` gives the figures of each level
+(``runs/density.rst``).
 
-Release 1.1 is an ECO on the routed top of release 1.0. Its sign-off
-configuration holds the ports, pins, pin order and outline to those of
-release 1.0, and the ECO leaves the power grid as it is, so the table above
-applies to both releases.
+Over the whole top, the layout of the release run has Activ at 32.7%,
+Metal1 at 26.4%, Metal2 to Metal4 at 12 to 15%, Metal5 at 31.1% and each top
+metal at 5.8%, against minimums of 35% (25% for the top metals). No layer is
+over its maximum.
 
 The specification's static IR-drop limit of 3% per rail is shared between
 the levels inside the block, 1.5% for the tiles and 1.5% for the top, because
 their drops add. The block's budget leaves no share for the chip grid, so any
 drop in the chip grid up to the supply pins adds to the figures below. The
 sign-off ``ir`` check of the release run measured them statically at the
-typical corner (1.20 V), with the power of the top's workload run and ideal
-supplies at the pins of each level.
+typical corner (1.20 V), with the power of each level's own workload run
+and ideal supplies at the pins of each level.
 
 =====  =================  =================  =====
 Level  ``VDD``            ``VSS``            Share
 =====  =================  =================  =====
-tile   0.068% (0.81 mV)   0.060% (0.72 mV)   1.5%
-top    0.172% (2.06 mV)   0.153% (1.83 mV)   1.5%
-sum    0.24%              0.21%              3%
+tile   0.067% (0.80 mV)   0.061% (0.74 mV)   1.5%
+top    0.196% (2.35 mV)   0.141% (1.70 mV)   1.5%
+sum    0.26%              0.20%              3%
 =====  =================  =================  =====
 
 Scan
@@ -265,8 +316,8 @@ Scan
 
 The block has 17 scan chains. Chain ``k`` runs from ``scan_in[k]`` to
 ``scan_out[k]``. Chains 0 to 15 are clocked by ``clk_core``, and each enters
-a tile chain first: ``scan_in[k]`` drives chain ``k mod 4`` of tile
-``k div 4`` through buffers only, and that chain's output feeds 226
+a tile chain first. ``scan_in[k]`` drives chain ``k mod 4`` of tile
+``k div 4`` through buffers only, and that chain's output feeds 227 or 228
 flip-flops of the top, the last of which drives ``scan_out[k]``. Chain 16
 holds the 91 ``clk_reg`` flip-flops of the top and passes through no tile. No
 chain crosses between the clocks, so no chain has a lockup latch.
@@ -279,33 +330,33 @@ mode.
 =====  =================================  ========  ===================  ==========  =========  ======
 Chain  Ports                              Clock     Tile chain           Tile flops  Top flops  Length
 =====  =================================  ========  ===================  ==========  =========  ======
-0      ``scan_in[0]``, ``scan_out[0]``    clk_core  ``u_tile0`` chain 0  641         226        867
-1      ``scan_in[1]``, ``scan_out[1]``    clk_core  ``u_tile0`` chain 1  641         226        867
-2      ``scan_in[2]``, ``scan_out[2]``    clk_core  ``u_tile0`` chain 2  641         226        867
-3      ``scan_in[3]``, ``scan_out[3]``    clk_core  ``u_tile0`` chain 3  640         226        866
-4      ``scan_in[4]``, ``scan_out[4]``    clk_core  ``u_tile1`` chain 0  641         226        867
-5      ``scan_in[5]``, ``scan_out[5]``    clk_core  ``u_tile1`` chain 1  641         226        867
-6      ``scan_in[6]``, ``scan_out[6]``    clk_core  ``u_tile1`` chain 2  641         226        867
-7      ``scan_in[7]``, ``scan_out[7]``    clk_core  ``u_tile1`` chain 3  640         226        866
-8      ``scan_in[8]``, ``scan_out[8]``    clk_core  ``u_tile2`` chain 0  641         226        867
-9      ``scan_in[9]``, ``scan_out[9]``    clk_core  ``u_tile2`` chain 1  641         226        867
-10     ``scan_in[10]``, ``scan_out[10]``  clk_core  ``u_tile2`` chain 2  641         226        867
-11     ``scan_in[11]``, ``scan_out[11]``  clk_core  ``u_tile2`` chain 3  640         226        866
-12     ``scan_in[12]``, ``scan_out[12]``  clk_core  ``u_tile3`` chain 0  641         226        867
-13     ``scan_in[13]``, ``scan_out[13]``  clk_core  ``u_tile3`` chain 1  641         226        867
-14     ``scan_in[14]``, ``scan_out[14]``  clk_core  ``u_tile3`` chain 2  641         226        867
-15     ``scan_in[15]``, ``scan_out[15]``  clk_core  ``u_tile3`` chain 3  640         226        866
+0      ``scan_in[0]``, ``scan_out[0]``    clk_core  ``u_tile0`` chain 0  641         227        868
+1      ``scan_in[1]``, ``scan_out[1]``    clk_core  ``u_tile0`` chain 1  641         228        869
+2      ``scan_in[2]``, ``scan_out[2]``    clk_core  ``u_tile0`` chain 2  641         227        868
+3      ``scan_in[3]``, ``scan_out[3]``    clk_core  ``u_tile0`` chain 3  640         228        868
+4      ``scan_in[4]``, ``scan_out[4]``    clk_core  ``u_tile1`` chain 0  641         227        868
+5      ``scan_in[5]``, ``scan_out[5]``    clk_core  ``u_tile1`` chain 1  641         228        869
+6      ``scan_in[6]``, ``scan_out[6]``    clk_core  ``u_tile1`` chain 2  641         227        868
+7      ``scan_in[7]``, ``scan_out[7]``    clk_core  ``u_tile1`` chain 3  640         228        868
+8      ``scan_in[8]``, ``scan_out[8]``    clk_core  ``u_tile2`` chain 0  641         227        868
+9      ``scan_in[9]``, ``scan_out[9]``    clk_core  ``u_tile2`` chain 1  641         228        869
+10     ``scan_in[10]``, ``scan_out[10]``  clk_core  ``u_tile2`` chain 2  641         227        868
+11     ``scan_in[11]``, ``scan_out[11]``  clk_core  ``u_tile2`` chain 3  640         228        868
+12     ``scan_in[12]``, ``scan_out[12]``  clk_core  ``u_tile3`` chain 0  641         227        868
+13     ``scan_in[13]``, ``scan_out[13]``  clk_core  ``u_tile3`` chain 1  641         228        869
+14     ``scan_in[14]``, ``scan_out[14]``  clk_core  ``u_tile3`` chain 2  641         227        868
+15     ``scan_in[15]``, ``scan_out[15]``  clk_core  ``u_tile3`` chain 3  640         228        868
 16     ``scan_in[16]``, ``scan_out[16]``  clk_reg   none                 0           91         91
 =====  =================================  ========  ===================  ==========  =========  ======
 
-The lengths are from the stitching reports of both levels in release 1.0.
-Release 1.1 places its 24 new flip-flops, all clocked by ``clk_core``, in
-chains 0 to 15, each beside the nearest released flip-flop of the same clock.
-Those chains are therefore 24 flip-flops longer in total, and chain 16 is
-unchanged.
-In the same run, ``scripts/scan_shift.sh`` shifted patterns at 40 ns through
-every chain of the final netlists, the top's with the tile's, and each chain's
-output followed its input after as many cycles as the table gives.
+The lengths are from the stitching reports of both levels in the release
+run.
+
+In the same run, ``scripts/scan_shift.sh`` found all 13,983 flip-flops of
+the final netlists, the top's with the tile's, on the 17 chains. It shifted
+patterns at 40 ns through every chain, and each chain's output followed its
+input after as many cycles as the table gives. The tile's netlist alone
+passed in the same way through its four chains.
 
 Hand-off views
 --------------
@@ -319,17 +370,12 @@ that made them, so it does not rebuild the back end. Build them with
 ``make final-tile`` and ``make final-top`` first. A view is written again only
 when the content of its inputs changes.
 
-Both levels are signed off in the release run (``doc/release.rst``). The
-views and the figures in this section come from ``make handoff`` on the
-release run's final databases.
-
-``make handoff`` also builds the views of release 1.1's top, with the same
-files and checks, into ``build/quality_cut/handoff/pt_top``. Release 1.1
-uses the tile of release 1.0, so its tile views are those above. On the
-databases of release 1.1's release run every read-back check passed, and its
-Liberty views agree with the final netlist and its SPEF within 0.001 ns on
-setup, hold and late clock to output at every port. As for release 1.0, the
-views hold no early clock to output.
+In the release run, the tile is signed off and the top is not. The top's
+sign-off failed on one clock buffer of the output stage that drives 16 loads
+against a limit of 8, and on setup at slow, +0.041 ns against the goal of
++0.20 ns (release notes, section Release 1.2). The views and the figures in
+this section come from ``make handoff`` on the release run's final databases
+all the same.
 
 The files below are in the folder of each level, with ``L`` for the level
 (``pt_tile`` or ``pt_top``), ``C`` for the corner (``slow``, ``typ`` or
@@ -425,27 +471,36 @@ figure agrees within 0.001 ns.
 Level     Corner  Clock to output  Clock to output  Least insertion
                   late             early            delay
 ========  ======  ===============  ===============  ================
-pt_tile   slow    -0.003           +0.044           0.000
-pt_tile   typ     -0.003           +0.031           0.000
-pt_tile   fast    -0.003           +0.024           0.000
-pt_top    slow    -0.001           +0.088           0.000
-pt_top    typ     -0.001           +0.063           0.000
-pt_top    fast    -0.001           +0.047           0.000
+pt_tile   slow    -0.003           +0.054           0.000
+pt_tile   typ     -0.003           +0.041           0.000
+pt_tile   fast    -0.003           +0.031           0.000
+pt_top    slow    -0.001           +0.075           -1.391
+pt_top    typ     -0.001           +0.054           -0.874
+pt_top    fast    -0.001           +0.042           -0.600
 ========  ======  ===============  ===============  ================
 
 The last two columns are printed and not judged, because
 ``write_timing_model`` does not give these figures. A view holds one clock
-to output, the late one, so the earliest change at an output of the top
-comes up to 0.047 ns (fast, at ``scan_out[3]``) before the view says. Allow
-for that in a hold check at the chip against these outputs. In the views of the
-earlier run top-final-2, the top's least insertion delay was the arrival at
-the tiles' clock pins, 1.08 ns short of its earliest register, which sat in a
-tile. In the release run the earliest register is in the output stage, and
-the figures agree.
+to output, the late one, so the earliest change at an output comes before
+the view says. Allow for that in a hold check at the chip against these
+outputs. In the views of top-final-2, an earlier run of release 1.0, the
+top's least insertion delay was the arrival at the tiles' clock pins, 1.08 ns
+short of its earliest register, which sat in a tile.
+
+At the top, the earliest change comes up to 0.042 ns (fast, at
+``scan_out[4]``) before the view says, and up to 0.075 ns at slow. As in
+top-final-2, the least ``clk_core`` insertion delay of the top's views is the
+arrival at the tiles' clock pins (1.514 ns at slow), while the netlist, which
+times the tiles by their own views, gives 2.905 ns. The difference equals the
+tile's own least insertion delay (1.391 ns at slow, 0.874 ns typical and
+0.600 ns fast). Balance the chip's tree against the figures under `Clocks and
+resets`_, not against the view's ``min_clock_tree_path``.
 
 Run ``make check-handoff`` to see each check fail on a bad input. It gives
 the LEF check a tile LEF without the pin ``evt_close``, the GDS check a tile
 stream cut short, and the Liberty check a slow view cut short and the slow
-view relabelled as the typical one. All four were caught: the first by its
-missing pin, the second and third by their read errors, and the last by 197
-figures over 0.010 ns (up to 1.024 ns of clock to output).
+view relabelled as the typical one.
+
+On the release run's build, all four were caught: the first by its missing
+pin, the second and third by their read errors, and the last by 195 figures
+over 0.010 ns (up to 1.044 ns of clock to output).
