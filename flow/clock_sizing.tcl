@@ -8,6 +8,22 @@
 # the skew target count them.
 set clock_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 
+# Wires that the arrivals are measured on: placement estimates while the tree is built,
+# global routes once the design is routed globally. On global routes the changed nets
+# are routed again incrementally before each measurement; the caller opens the
+# incremental session and closes it after the last change.
+set clock_parasitics placement
+
+proc refresh_clock_parasitics {} {
+  if {$::clock_parasitics eq "global_routing"} {
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
 # Driver of a net, or "" for a port or an undriven net
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
@@ -176,7 +192,7 @@ proc split_mixed_stages {leaf_size} {
     }
   }
   detailed_placement
-  estimate_parasitics -placement
+  refresh_clock_parasitics
   return "$split groups of registers on trunk stages given a leaf of their own"
 }
 
@@ -196,7 +212,7 @@ proc size_clock_levels {trunk_size leaf_size} {
       incr changed
     }
   }
-  estimate_parasitics -placement
+  refresh_clock_parasitics
   return [format "%d trunk and %d leaf buffers, %d resized to %s and %s" \
     [llength $trunks] [llength $leaves] $changed $trunk_size $leaf_size]
 }
@@ -234,7 +250,7 @@ proc balance_leaves {tolerance rounds} {
     if {$up + $down == 0} {
       break
     }
-    estimate_parasitics -placement
+    refresh_clock_parasitics
   }
   return $lines
 }
@@ -265,8 +281,8 @@ proc block_pin_arrival {iterm} {
 
 # Treat the leaves that sizing cannot bring to their branch's median: a late leaf already
 # at the largest size gets a stronger driver, and an early one at the smallest size a
-# small buffer in front of it
-proc balance_leaf_ends {tolerance} {
+# small buffer in front of it, named with the prefix and a number
+proc balance_leaf_ends {tolerance {prefix clock_leaf_delay}} {
   set sizes $::clock_sizes
   lassign [clock_branches] by_leaf by_branch
   set leaf_means [dict create]
@@ -287,7 +303,7 @@ proc balance_leaf_ends {tolerance} {
           dict set stronger [$driver getName] $driver
         }
       } elseif {$arrival < $median - 4 * $tolerance && $master eq [lindex $sizes 0]} {
-        insert_clock_cell [$leaf findITerm A] sg13g2_buf_1 "clock_leaf_delay_[incr delayed]"
+        insert_clock_cell [$leaf findITerm A] sg13g2_buf_1 "${prefix}_[incr delayed]"
       }
     }
   }
@@ -295,7 +311,7 @@ proc balance_leaf_ends {tolerance} {
     resize_cell $driver sg13g2_buf_16
   }
   detailed_placement
-  estimate_parasitics -placement
+  refresh_clock_parasitics
   return [format "leaf ends: %d drivers of late leaves made sg13g2_buf_16, %d early leaves delayed" \
     [dict size $stronger] $delayed]
 }
@@ -327,7 +343,7 @@ proc repair_clock_slews {limit rounds} {
     if {!$stepped} {
       break
     }
-    estimate_parasitics -placement
+    refresh_clock_parasitics
   }
   return $lines
 }
@@ -356,8 +372,9 @@ proc remove_clock_cell {cell} {
 # and what the round before observed. A branch pushed past the target takes a faster
 # cell at its pin instead, or loses that cell once it is the fastest. Each round is
 # legalized before it is measured, because a chain of small cells scattered by
-# legalization came out 0.14 ns late.
-proc balance_branches {tolerance rounds {blocks {}} {root_pins {}}} {
+# legalization came out 0.14 ns late. New cells are named with the prefix and a number;
+# cells named clock_balance_* may be made faster or taken out.
+proc balance_branches {tolerance rounds {blocks {}} {root_pins {}} {prefix clock_balance}} {
   set estimate {sg13g2_dlygate4sd3_1 0.80 sg13g2_dlygate4sd1_1 0.20 sg13g2_buf_1 0.09 sg13g2_buf_2 0.085
     sg13g2_buf_4 0.095}
   set faster {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1
@@ -427,7 +444,7 @@ proc balance_branches {tolerance rounds {blocks {}} {root_pins {}}} {
         continue
       }
       foreach pin $branch_pins {
-        insert_clock_cell $pin $cell "clock_balance_[incr added]"
+        insert_clock_cell $pin $cell "${prefix}_[incr added]"
       }
       dict set last $branch [list $arrival $cell]
       incr added_now
@@ -439,7 +456,7 @@ proc balance_branches {tolerance rounds {blocks {}} {root_pins {}}} {
       break
     }
     detailed_placement
-    estimate_parasitics -placement
+    refresh_clock_parasitics
   }
   lappend lines "branch cell delays learned: $estimate"
   return $lines
@@ -469,4 +486,134 @@ proc clock_cell_counts {} {
     }
   }
   return [lmap master [lsort [dict keys $counts]] {format "  %-24s %5d" $master [dict get $counts $master]}]
+}
+
+# Split every clock net that drives more than the limit: its loads are taken in order of
+# place, west to east, in as few groups as the limit allows, and each group gets a
+# buffer of the net's own buffer size at its centre. The tree builder left the root of
+# one gated tree driving 16 branches where it dropped a middle level.
+proc split_wide_clock_nets {limit} {
+  set block [ord::get_db_block]
+  set split {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [net_driver $net]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+    if {$driver eq "" || [llength $loads] <= $limit} {
+      continue
+    }
+    set master [[$driver getMaster] getName]
+    if {![string match sg13g2_buf_* $master]} {
+      set master sg13g2_buf_8
+    }
+    set placed {}
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      lappend placed [list $iterm $x $y]
+    }
+    set placed [lsort -integer -index 1 $placed]
+    set groups [expr {([llength $placed] + $limit - 1) / $limit}]
+    set size [expr {([llength $placed] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $placed]} {incr first $size} {
+      set group [lrange $placed $first [expr {$first + $size - 1}]]
+      set name "clock_split_[incr ::clock_splits]"
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+      $buffer setLocation [expr {int([mean [lmap entry $group {lindex $entry 1}]])}] \
+        [expr {int([mean [lmap entry $group {lindex $entry 2}]])}]
+      $buffer setPlacementStatus PLACED
+      set branch [odb::dbNet_create $block ${name}_net]
+      $branch setSigType CLOCK
+      foreach entry $group {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $branch
+    }
+    lappend split "[$net getName] ([llength $loads] loads, $groups groups)"
+  }
+  detailed_placement
+  refresh_clock_parasitics
+  return "clock nets over a fanout of $limit split: [llength $split] [join $split {, }]"
+}
+set clock_splits 0
+
+# Mean clock insertion delay of the tile's registers at one corner, as the tile's view
+# session wrote it
+proc tile_mean_insertion {corner} {
+  set path [file join $::tile_views pt_tile_$corner.insertion]
+  set file [open $path]
+  set value [string trim [read $file]]
+  close $file
+  if {![string is double -strict $value]} {
+    error "$path holds no insertion delay"
+  }
+  return $value
+}
+
+# The top's branches besides the gated ones, for balance_branches: each tile, measured
+# at its clock pin with the mean insertion delay inside it, and each SRAM, measured at
+# its clock pin and delayed in front of its own clock buffer. Left out, the SRAMs came
+# 0.29 ns ahead of the registers' mean once the leaves were sized.
+proc top_clock_blocks {} {
+  set blocks {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "pt_tile"} {
+      set pin [$inst findITerm clk_core]
+      lappend blocks $pin $pin [tile_mean_insertion slow]
+    } elseif {[string match sram_clock_* [$inst getName]]} {
+      foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {![$iterm isOutputSignal]} {
+          lappend blocks $iterm [$inst findITerm A] 0.0
+          break
+        }
+      }
+    }
+  }
+  return $blocks
+}
+
+# Input pins of the root of the register tree
+proc register_root_pins {} {
+  set regs_net [[ord::get_db_block] findNet clk_core_regs]
+  if {$regs_net eq "NULL"} {
+    error "the tree builder left no net clk_core_regs at the root of the register tree"
+  }
+  return [lmap iterm [$regs_net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+}
+
+# Clock arrival at the macro clock pins, with the mean insertion delay of each tile's
+# registers added, against the top registers' mean
+proc macro_arrivals {} {
+  lassign [::clock_arrival::measure clk_core] name pins means
+  set lines {}
+  foreach corner {slow fast} {
+    set mean [expr {[dict get $means $corner] * 1e9}]
+    foreach inst [[ord::get_db_block] getInsts] {
+      set master [$inst getMaster]
+      if {![$master isBlock]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set pin_name [[$iterm getMTerm] getName]
+        if {$pin_name ne "clk_core" && ![string match {[AB]_CLK} $pin_name]} {
+          continue
+        }
+        set pin [sta::find_pin "[$inst getName]/$pin_name"]
+        set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        if {![dict exists $times clk_core $corner]} {
+          continue
+        }
+        set arrival [expr {[dict get $times clk_core $corner] * 1e9}]
+        set inside [expr {[$master getName] eq "pt_tile" ? [tile_mean_insertion $corner] : 0.0}]
+        lappend lines [format "%-5s %-46s pin %.3f ns  inside %.3f ns  total %.3f ns  against mean %+.3f ns" \
+          $corner "[$inst getName]/$pin_name" $arrival $inside [expr {$arrival + $inside}] \
+          [expr {$arrival + $inside - $mean}]]
+      }
+    }
+  }
+  return $lines
 }

@@ -53,6 +53,12 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clust
   -distance_between_buffers 100 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -repair_clock_nets \
   -dont_use_dummy_load
 
+# No clock net drives more than the Liberty fanout
+source flow/clock_sizing.tcl
+set_propagated_clock [all_clocks]
+set gathered [list [split_wide_clock_nets 8]]
+puts [join $gathered \n]
+
 # Whether a clock net reaches the core clock port through buffers alone, with no clock
 # gate on the way
 proc ungated {net} {
@@ -144,60 +150,18 @@ dict for {sram pins} $sram_pins {
     [expr {$distance / 1000.0}]]
 }
 
-# Mean clock insertion delay of the tile's registers at one corner, as the tile's view
-# session wrote it
-proc tile_mean_insertion {corner} {
-  set path [file join $::tile_views pt_tile_$corner.insertion]
-  set file [open $path]
-  set value [string trim [read $file]]
-  close $file
-  if {![string is double -strict $value]} {
-    error "$path holds no insertion delay"
-  }
-  return $value
-}
-
 # Size the trees by level and balance their branches: the registers behind each clock
 # gate, the ungated registers at the root of the register tree, each SRAM, and each
 # tile, whose registers lie behind its clock pin by the mean insertion delay of its own
 # tree
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set tree_built [clock_arrivals clk_core]
-source flow/clock_sizing.tcl
-set regs_net [$block findNet clk_core_regs]
-if {$regs_net eq "NULL"} {
-  error "the tree builder left no net clk_core_regs at the root of the register tree"
-}
-set root_pins [lmap iterm [$regs_net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
-set blocks {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "pt_tile"} {
-    set pin [$inst findITerm clk_core]
-    lappend blocks $pin $pin [tile_mean_insertion slow]
-  }
-}
-
-# Each SRAM counts as a branch too, measured at its clock pin and delayed in front of its
-# own clock buffer. Left out, the SRAMs came 0.29 ns ahead of the registers' mean once
-# the leaves were sized.
-foreach inst [$block getInsts] {
-  if {![string match sram_clock_* [$inst getName]]} {
-    continue
-  }
-  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-    if {![$iterm isOutputSignal]} {
-      lappend blocks $iterm [$inst findITerm A] 0.0
-      break
-    }
-  }
-}
 set sizing [list [split_mixed_stages sg13g2_buf_2] [size_clock_levels sg13g2_buf_8 sg13g2_buf_2]]
 lappend sizing {*}[balance_leaves 0.015 6]
 lappend sizing [balance_leaf_ends 0.015]
 lappend sizing {*}[balance_leaves 0.015 3]
 lappend sizing {*}[repair_clock_slews 0.20 4]
-lappend sizing {*}[balance_branches 0.03 12 $blocks $root_pins]
+lappend sizing {*}[balance_branches 0.03 12 [top_clock_blocks] [register_root_pins]]
 puts [join $sizing \n]
 
 # Reread the constraints on the built tree, so that the port budgets count from the
@@ -219,42 +183,9 @@ run_clean check_placement {check_placement -verbose}
 estimate_parasitics -placement
 check_constraints
 
-# Clock arrival at the macro clock pins, with the mean insertion delay of each tile's
-# registers added, against the top registers' mean
-proc macro_arrivals {} {
-  lassign [::clock_arrival::measure clk_core] name pins means
-  set lines {}
-  foreach corner {slow fast} {
-    set mean [expr {[dict get $means $corner] * 1e9}]
-    foreach inst [[ord::get_db_block] getInsts] {
-      set master [$inst getMaster]
-      if {![$master isBlock]} {
-        continue
-      }
-      foreach iterm [$inst getITerms] {
-        set pin_name [[$iterm getMTerm] getName]
-        if {$pin_name ne "clk_core" && ![string match {[AB]_CLK} $pin_name]} {
-          continue
-        }
-        set pin [sta::find_pin "[$inst getName]/$pin_name"]
-        set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-        if {![dict exists $times clk_core $corner]} {
-          continue
-        }
-        set arrival [expr {[dict get $times clk_core $corner] * 1e9}]
-        set inside [expr {[$master getName] eq "pt_tile" ? [tile_mean_insertion $corner] : 0.0}]
-        lappend lines [format "%-5s %-46s pin %.3f ns  inside %.3f ns  total %.3f ns  against mean %+.3f ns" \
-          $corner "[$inst getName]/$pin_name" $arrival $inside [expr {$arrival + $inside}] \
-          [expr {$arrival + $inside - $mean}]]
-      }
-    }
-  }
-  return $lines
-}
-
 # Save
 report_stage 8_cts
-add_to_report 8_cts [concat {{} {tree as built}} $tree_built {{} {tree sizing}} $sizing {{} {before repair}} \
+add_to_report 8_cts [concat {{} {tree as built}} $gathered $tree_built {{} {tree sizing}} $sizing {{} {before repair}} \
   $before {{} {after repair}} [corner_slacks] {{}} [clock_arrivals clk_core] [clock_arrivals clk_reg] {{}} \
   [macro_arrivals] {{} {clock cells}} [clock_cell_counts] {{} {branches at slow}} [branch_table]]
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} \

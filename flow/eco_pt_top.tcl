@@ -25,18 +25,79 @@ foreach inst [$block getInsts] {
   dict set was [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+# Every change from here on is routed again incrementally
+global_route -start_incremental
+
+# Raise the earliest clock sinks on the extracted wires. The latest register clock
+# arrival of the top, or a tile's mean insertion plus half its own spread, sets the
+# latest sink; a leaf of the top whose earliest register lies more than the window
+# before it gets a sg13g2_buf_1 in front, and so does a tile whose earliest register
+# does, where that keeps them under the latest. The late sinks lie under the
+# calibration table, fed through the narrow gap beside it, and no cell makes them
+# earlier. Half of the tile's own spread at slow is 0.10 ns (release 1.2, 0.201 ns).
+source flow/clock_sizing.tcl
+proc raise_early_sinks {window step} {
+  set tile_half 0.10
+  lassign [clock_branches] by_leaf by_branch
+  set latest 0.0
+  dict for {leaf arrivals} $by_leaf {
+    set latest [expr {max($latest, [tcl::mathfunc::max {*}$arrivals])}]
+  }
+  set tiles {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "pt_tile"} {
+      set pin [$inst findITerm clk_core]
+      set mean [expr {[block_pin_arrival $pin] + [tile_mean_insertion slow]}]
+      lappend tiles [list $pin [expr {$mean - $tile_half}] [expr {$mean + $tile_half}]]
+      set latest [expr {max($latest, $mean + $tile_half)}]
+    }
+  }
+  set floor [expr {$latest - $window}]
+  set pins {}
+  dict for {leaf arrivals} $by_leaf {
+    if {[tcl::mathfunc::min {*}$arrivals] < $floor && [tcl::mathfunc::max {*}$arrivals] + $step <= $latest} {
+      lappend pins [$leaf findITerm A]
+    }
+  }
+  foreach tile $tiles {
+    lassign $tile pin low high
+    if {$low < $floor && $high + $step <= $latest} {
+      lappend pins $pin
+    }
+  }
+  set block [ord::get_db_block]
+  foreach iterm $pins {
+    lassign [$iterm getAvgXY] found x y
+    set name "clock_trim_[incr ::clock_trims]"
+    insert_buffer -net [get_nets [[$iterm getNet] getName]] -buffer_cell sg13g2_buf_1 \
+      -load_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name clock_trim_net
+    [$iterm getNet] setSigType CLOCK
+  }
+  return [format "clock trim: latest sink %.3f ns, %d leaves and tiles with a sink before %.3f ns delayed" \
+    $latest [llength $pins] $floor]
+}
+set clock_trims 0
+set trim [raise_early_sinks 0.32 0.12]
+puts $trim
+
 # Repair slew, capacitance and fanout, with capacitance held to 80% of its limits in
 # this session, and the fanout of the scan enable too, which the constraints hold
-# constant. Slews are left at their Liberty limits: held to 1 ns, as they were while
-# the estimates missed the extraction by 1.2 ns, the repair touched 2,500 cells here
-# and the incremental global route failed on congestion.
-global_route -start_incremental
+# constant. Slews are held to 1.5 ns at slow in this session, against the Liberty's
+# 2.5 ns: an sg13g2_a22oi_1 that drove 0.19 pF of wire in the output stage's head
+# multiplexer took 2.3 ns on the top's worst setup path, where setup repair sized
+# nothing. About a hundred drivers are over 1.5 ns. A limit of 1 ns, while the
+# estimates missed the extraction by 1.2 ns, touched 2,500 cells here and the
+# incremental global route failed on congestion.
+set_max_transition 1.5 [current_design]
 unset_case_analysis [get_ports scan_en]
 repair_design -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
 
-# Give a strong buffer to every net that still breaks a slew or capacitance limit on
-# its extracted wire. repair_design judges its fixes by placement estimates, which miss
+# Give strong buffers to every net that still breaks a slew or capacitance limit on
+# its extracted wire, each buffer driving at most 6 of the net's loads, so that the
+# antenna diodes that the new routes may need keep it within the fanout of 8. One
+# buffer for all 8 loads of a net came to 13 loads with its diodes. repair_design judges its fixes by placement estimates, which miss
 # the detours that these nets take around the SRAMs.
 # The SRAM pins are held to 85% of their limits, because the sign-off extraction reads
 # their nets up to 13% heavier than this one.
@@ -51,6 +112,7 @@ foreach pin [get_pins -of_objects $srams -filter "direction == input"] {
   }
 }
 set limit_buffers 0
+set limit_buffer_loads 6
 foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $limit_log] {
   set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
   if {$net ne ""} {
@@ -72,10 +134,21 @@ dict for {name net} $weak {
     continue
   }
   lassign [$driver getAvgXY] found x y
-  insert_buffer -net $net -buffer_cell sg13g2_buf_8 -buffer_name "limit_buffer_[incr limit_buffers]" \
-    -net_name limit_net -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  set loads {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found load_x load_y
+    lappend loads [list $pin $load_x]
+  }
+  set loads [lsort -integer -index 1 $loads]
+  set groups [expr {([llength $loads] + $limit_buffer_loads - 1) / $limit_buffer_loads}]
+  set size [expr {max(1, ([llength $loads] + $groups - 1) / $groups)}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    insert_buffer -net $net -buffer_cell sg13g2_buf_8 -buffer_name "limit_buffer_[incr limit_buffers]" \
+      -net_name limit_net -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -load_pins [lmap entry [lrange $loads $first [expr {$first + $size - 1}]] {lindex $entry 0}]
+  }
 }
-puts "[dict size $weak] nets over a slew or capacitance limit buffered"
+puts "[dict size $weak] nets over a slew or capacitance limit given $limit_buffers buffers"
 
 # Upsize the tree buffers whose registers see a slow clock edge. A slope of 0.19 ns at
 # the slow corner is about 150 ps at the typical one, the limit there.
@@ -98,10 +171,33 @@ foreach pin [all_registers -clock_pins] {
 }
 puts "[dict size $upsized] clock buffers upsized"
 
-# Repair setup, then hold at both corners. The hold margin is 0.1 ns because 0.05 ns
-# left an SRAM write port 7 ps short once the repaired nets were routed.
-repair_timing -setup -setup_margin 0.1 -repair_tns 100
+# Repair setup, then hold at both corners. The setup margin is 0.3 ns because a margin
+# of 0.1 ns left the top 0.041 ns at sign-off, under the target of 0.20 ns. The hold
+# margin is 0.1 ns because 0.05 ns left an SRAM write port 7 ps short once the repaired
+# nets were routed.
+repair_timing -setup -setup_margin 0.3 -repair_tns 100
 repair_timing -hold -hold_margin 0.1
+
+# Take out the buffers that drive nothing. Their input nets are routed again.
+set unloaded_inputs [dict create]
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [[$inst findITerm X] getNet]
+  if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} {
+    continue
+  }
+  set input [[$inst findITerm A] getNet]
+  odb::dbInst_destroy $inst
+  if {$output ne "NULL"} {
+    odb::dbNet_destroy $output
+  }
+  if {$input ne "NULL"} {
+    dict set unloaded_inputs [$input getName] $input
+  }
+}
+puts "[dict size $unloaded_inputs] buffers that drive nothing removed"
 
 # Legalize only the new and resized cells. Every other cell is locked in place, because
 # legalizing otherwise moved 2,000 neighbours and their 4,000 nets were more than the
@@ -138,6 +234,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
+dict for {name net} $unloaded_inputs {
+  dict set touched $name $net
+}
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -160,6 +259,122 @@ for {set round 0} {$antenna_nets > 0 && $round < 3} {incr round} {
   tee -variable antenna_log [list check_antennas -report_file $out/9_eco_antenna.rpt]
   regexp {Found (\d+) net violations} $antenna_log -> antenna_nets
 }
+
+# Nets that drive more than the Liberty fanout of 8, antenna diodes counted
+proc over_fanout_nets {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set driver ""
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        incr loads
+      }
+    }
+    if {$driver ne "" && $loads > 8} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
+# Bring the nets that the diodes took over the fanout of 8 back within it: the loads
+# other than diodes that lie farthest from the driver move behind a new buffer at their
+# centre, and those nets are routed again. A repeater of the global route's repair
+# came to 4 registers and 5 diodes here. Every other cell stays where it is.
+set fanout_buffers 0
+for {set round 0} {[llength [set over [over_fanout_nets]]] && $round < 2} {incr round} {
+  global_route -start_incremental
+  set old_names [dict create]
+  foreach inst [$block getInsts] {
+    dict set old_names [$inst getName] 1
+  }
+  foreach net $over {
+    set driver ""
+    set loads {}
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        continue
+      }
+      incr count
+      if {[[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+        lappend loads $iterm
+      }
+    }
+    lassign [$driver getAvgXY] found dx dy
+    set placed {}
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      lappend placed [list $iterm $x $y [expr {abs($x - $dx) + abs($y - $dy)}]]
+    }
+    set moving [lrange [lsort -integer -decreasing -index 3 $placed] 0 [expr {$count - 8}]]
+    if {[llength $moving] < 2} {
+      error "[$net getName] drives $count loads, too few of them gates to move behind a buffer"
+    }
+    set pins {}
+    set x 0.0
+    set y 0.0
+    foreach entry $moving {
+      set iterm [lindex $entry 0]
+      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set x [expr {$x + [lindex $entry 1] / 1000.0 / [llength $moving]}]
+      set y [expr {$y + [lindex $entry 2] / 1000.0 / [llength $moving]}]
+    }
+    set name "fanout_buffer_[incr fanout_buffers]"
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_2 -load_pins $pins \
+      -location [list $x $y] -buffer_name $name -net_name fanout_net
+  }
+  set new_buffers {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $old_names [$inst getName]]} {
+      lappend new_buffers $inst
+    }
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {$inst ni $new_buffers && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set fanout_touched [dict create]
+  foreach inst $new_buffers {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set fanout_touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $fanout_touched {
+    dict set touched $name $net
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $out/9_eco_drc.rpt -verbose 1
+  tee -variable antenna_log [list check_antennas -report_file $out/9_eco_antenna.rpt]
+  regexp {Found (\d+) net violations} $antenna_log -> antenna_nets
+  for {set repair 0} {$antenna_nets > 0 && $repair < 3} {incr repair} {
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+    detailed_route -output_drc $out/9_eco_drc.rpt -verbose 1
+    tee -variable antenna_log [list check_antennas -report_file $out/9_eco_antenna.rpt]
+    regexp {Found (\d+) net violations} $antenna_log -> antenna_nets
+  }
+}
+puts "$fanout_buffers buffers put behind nets over the fanout of 8"
 set route_minutes [expr {([clock seconds] - $route_start) / 60.0}]
 set violations [regexp -all -line {^\s*violation type:} [exec cat $out/9_eco_drc.rpt]]
 run_clean check_placement {check_placement -verbose}
@@ -175,8 +390,9 @@ read_corner_spef $out/9_eco_routed.spef
 report_stage 9_eco
 add_to_report 9_eco [concat {{} {extracted before repair}} $before {{} {extracted after repair}} [corner_slacks] \
   [list "" [format "%d instances changed, %d nets routed again, detailed route violations %d,\
-  antenna nets %d before and %d after repair, %.1f minutes" $changed [dict size $touched] $violations \
-  $antenna_nets_routed $antenna_nets $route_minutes] ""] [clock_arrivals clk_core] [clock_arrivals clk_reg]]
+  antenna nets %d before and %d after repair, %d buffers for nets over the fanout of 8, %.1f minutes" \
+  $changed [dict size $touched] $violations $antenna_nets_routed $antenna_nets $fanout_buffers $route_minutes] "" \
+  $trim ""] [clock_arrivals clk_core] [clock_arrivals clk_reg]]
 report_check_types -max_slew -max_capacitance -violators >> $out/9_eco.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} \
   -digits 3 -scenes slow > $out/9_eco_paths.rpt

@@ -67,6 +67,31 @@ estimate_parasitics -global_routing
 set at_global [corner_slacks]
 puts [join $at_global \n]
 
+# Balance the clock trees again on the global routes. Clock nets that detour round the
+# macro rows are slower here than their placement estimates, and the branches measured
+# 0.3 ns apart at placement spread over 1 ns once routed. Leaves are sized against their
+# branch's median again, and the branches are brought to one mean by cells at their
+# clock pins, each round routed again incrementally before it is measured.
+source flow/clock_sizing.tcl
+set ::clock_parasitics global_routing
+set branches_at_global [branch_table]
+global_route -start_incremental
+set balance_at_global [list {*}[balance_leaves 0.015 3] [balance_leaf_ends 0.015 clock_route_leaf] \
+  {*}[balance_branches 0.03 6 [top_clock_blocks] [register_root_pins] clock_balance_route]]
+detailed_placement
+global_route -end_incremental
+
+# The cells were added and removed in the database, outside the repair commands, so the
+# estimates are made again from placement first. Estimated from the global routes
+# alone, the next repair stopped on an inconsistent parasitics state (EST-0104).
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+set ::clock_parasitics placement
+puts [join $balance_at_global \n]
+set clock_at_global [concat [clock_arrivals clk_core] [macro_arrivals]]
+set branches_after_balance [branch_table]
+puts [join $clock_at_global \n]
+
 # Count the pins over a slew or load limit
 proc limit_violations {} {
   tee -variable report -quiet {report_check_types -max_slew -max_capacitance -violators}
@@ -79,9 +104,10 @@ proc limit_violations {} {
 set limits_at_global [limit_violations]
 global_route -start_incremental
 repair_design
-set worst [expr {min([sta::worst_slack_cmd max], [sta::worst_slack_cmd min])}]
-if {$worst < 0} {
-  repair_timing -setup -repair_tns 100
+if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0.3} {
+  repair_timing -setup -setup_margin 0.3 -repair_tns 100
+}
+if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0.08} {
   repair_timing -hold -hold_margin 0.08
 }
 detailed_placement
@@ -103,11 +129,12 @@ run_clean check_placement {check_placement -verbose}
 set route_start [clock seconds]
 detailed_route -output_drc $out/9_route_drc.rpt -verbose 1
 
-# Repair what antennas the detailed routes still break, and route those nets again
+# Repair what antennas the detailed routes still break, and route those nets again, up
+# to three times. One round left one net of 24 on a release 1.2 top.
 tee -variable antenna_log [list check_antennas -report_file $out/9_route_antenna.rpt]
 regexp {Found (\d+) net violations} $antenna_log -> antenna_nets
 set antenna_nets_routed $antenna_nets
-if {$antenna_nets > 0} {
+for {set round 0} {$antenna_nets > 0 && $round < 3} {incr round} {
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
   detailed_route -output_drc $out/9_route_drc.rpt -verbose 1
   tee -variable antenna_log [list check_antennas -report_file $out/9_route_antenna.rpt]
@@ -121,7 +148,10 @@ run_clean check_placement {check_placement -verbose}
 # Save
 report_stage 9_route
 add_to_report 9_route [concat [list "" "global route overflow $overflow" "edge diodes $diodes" "" "at global route"] \
-  $at_global [list "" "after repair at global route"] $after_repair \
+  $at_global [list "" "branches at global route before balance"] $branches_at_global \
+  [list "" "clock balance at global route"] $balance_at_global $clock_at_global \
+  [list "" "branches at global route after balance"] $branches_after_balance \
+  [list "" "after repair at global route"] $after_repair \
   [list "" "pins over a slew or load limit at global route: $limits_at_global before repair, $limits_after_repair after"] \
   [list "" [format "detailed route violations %d, antenna nets %d before and %d after repair, %.1f minutes" \
   $violations $antenna_nets_routed $antenna_nets $route_minutes] ""] [clock_arrivals clk_core] \

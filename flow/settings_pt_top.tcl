@@ -53,6 +53,8 @@ set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # Routing. Global routing overflowed for minutes with the placement's adjustments and
 # routed at once with 0.45 on Metal2 and 0.35 on Metal3. On the smaller core of release
-# 1.2 those overflowed for over 15 minutes, and these routed in one minute at 25% use.
-# Metal5 at 0.1 left an overflow of 11 on one placement, over the SRAMs' straps.
-set route_adjustments {Metal2 0.38 Metal3 0.28 Metal4 0.1 Metal5 0.05}
+# 1.2 those overflowed for over 15 minutes, and 0.38 and 0.28 routed in one minute at
+# 25% use, but left an overflow of 1 on Metal3 at the corner of an offset table once the
+# tree differed by two buffers. Metal5 at 0.1 left an overflow of 11 on one placement,
+# over the SRAMs' straps.
+set route_adjustments {Metal2 0.32 Metal3 0.22 Metal4 0.1 Metal5 0.05}
