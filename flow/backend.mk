@@ -110,7 +110,7 @@ $(TOP)/9_route.spef: $(TOP)/9_extract.sum
 	@LEVEL=pt_top OUT=$(@D) INPUT=9_route $(OPENROAD) flow/extract_pt_top.tcl > $(TOP)/9_route_extract.log 2>&1 \
 	  || { tail -25 $(TOP)/9_route_extract.log; echo "[pt_top] extraction failed"; exit 1; }
 
-$(TOP)/9_eco.sum: $(TOP)/9_route.odb $(TOP)/9_extract.sum flow/eco_pt_top.tcl flow/clock_sizing.tcl $(BACKEND) $(TOP_STAGE_INPUTS) FORCE
+$(TOP)/9_eco.sum: $(TOP)/9_route.odb $(TOP)/9_extract.sum flow/eco_pt_top.tcl $(BACKEND) $(TOP_STAGE_INPUTS) FORCE
 	$(stamp)
 
 $(TOP)/9_eco.odb: $(TOP)/9_eco.sum $(TOP)/9_route.spef

@@ -28,79 +28,24 @@ foreach inst [$block getInsts] {
 # Every change from here on is routed again incrementally
 global_route -start_incremental
 
-# Raise the earliest clock sinks on the extracted wires. The latest register clock
-# arrival of the top, or a tile's mean insertion plus half its own spread, sets the
-# latest sink; a leaf of the top whose earliest register lies more than the window
-# before it gets a sg13g2_buf_1 in front, and so does a tile whose earliest register
-# does, where that keeps them under the latest. The late sinks lie under the
-# calibration table, fed through the narrow gap beside it, and no cell makes them
-# earlier. Half of the tile's own spread at slow is 0.10 ns (release 1.2, 0.201 ns).
-source flow/clock_sizing.tcl
-proc raise_early_sinks {window step} {
-  set tile_half 0.10
-  lassign [clock_branches] by_leaf by_branch
-  set latest 0.0
-  dict for {leaf arrivals} $by_leaf {
-    set latest [expr {max($latest, [tcl::mathfunc::max {*}$arrivals])}]
-  }
-  set tiles {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq "pt_tile"} {
-      set pin [$inst findITerm clk_core]
-      set mean [expr {[block_pin_arrival $pin] + [tile_mean_insertion slow]}]
-      lappend tiles [list $pin [expr {$mean - $tile_half}] [expr {$mean + $tile_half}]]
-      set latest [expr {max($latest, $mean + $tile_half)}]
-    }
-  }
-  set floor [expr {$latest - $window}]
-  set pins {}
-  dict for {leaf arrivals} $by_leaf {
-    if {[tcl::mathfunc::min {*}$arrivals] < $floor && [tcl::mathfunc::max {*}$arrivals] + $step <= $latest} {
-      lappend pins [$leaf findITerm A]
-    }
-  }
-  foreach tile $tiles {
-    lassign $tile pin low high
-    if {$low < $floor && $high + $step <= $latest} {
-      lappend pins $pin
-    }
-  }
-  set block [ord::get_db_block]
-  foreach iterm $pins {
-    lassign [$iterm getAvgXY] found x y
-    set name "clock_trim_[incr ::clock_trims]"
-    insert_buffer -net [get_nets [[$iterm getNet] getName]] -buffer_cell sg13g2_buf_1 \
-      -load_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] \
-      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name clock_trim_net
-    [$iterm getNet] setSigType CLOCK
-  }
-  return [format "clock trim: latest sink %.3f ns, %d leaves and tiles with a sink before %.3f ns delayed" \
-    $latest [llength $pins] $floor]
-}
-set clock_trims 0
-set trim [raise_early_sinks 0.32 0.12]
-puts $trim
-
 # Repair slew, capacitance and fanout, with capacitance held to 80% of its limits in
 # this session, and the fanout of the scan enable too, which the constraints hold
-# constant. Slews are held to 1.5 ns at slow in this session, against the Liberty's
-# 2.5 ns: an sg13g2_a22oi_1 that drove 0.19 pF of wire in the output stage's head
-# multiplexer took 2.3 ns on the top's worst setup path, where setup repair sized
-# nothing. About a hundred drivers are over 1.5 ns. A limit of 1 ns, while the
-# estimates missed the extraction by 1.2 ns, touched 2,500 cells here and the
-# incremental global route failed on congestion.
-set_max_transition 1.5 [current_design]
+# constant. Slews are left at their Liberty limits. Held to 1.5 ns at slow, the repair
+# changed 129 nets, and with the 1,059 nets routed again a capture register's output
+# and a clock leaf took detours, for setup -1.46 ns. Held to 1 ns, while the estimates
+# missed the extraction by 1.2 ns, it touched 2,500 cells and the incremental global
+# route failed on congestion.
 unset_case_analysis [get_ports scan_en]
 repair_design -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
 
-# Give strong buffers to every net that still breaks a slew or capacitance limit on
-# its extracted wire, each buffer driving at most 6 of the net's loads, so that the
-# antenna diodes that the new routes may need keep it within the fanout of 8. One
-# buffer for all 8 loads of a net came to 13 loads with its diodes. repair_design judges its fixes by placement estimates, which miss
-# the detours that these nets take around the SRAMs.
-# The SRAM pins are held to 85% of their limits, because the sign-off extraction reads
-# their nets up to 13% heavier than this one.
+# Give strong buffers to every net that still breaks a slew or capacitance limit on its
+# extracted wire, each buffer driving at most 6 of the net's loads, so that the antenna
+# diodes that the new routes may need keep it within the fanout of 8. One buffer for all
+# 8 loads of a net came to 13 loads with its diodes. repair_design judges its fixes by
+# placement estimates, which miss the detours that these nets take around the SRAMs. The
+# SRAM pins are held to 85% of their limits, because the sign-off extraction reads their
+# nets up to 13% heavier than this one.
 set srams [get_cells -filter "ref_name =~ RM_IHPSG13_*"]
 set_max_capacitance 0.054 [get_pins -of_objects $srams -filter "direction == output"]
 tee -variable limit_log -quiet {report_check_types -max_slew -max_capacitance -violators}
@@ -286,8 +231,10 @@ proc over_fanout_nets {} {
 # Bring the nets that the diodes took over the fanout of 8 back within it: the loads
 # other than diodes that lie farthest from the driver move behind a new buffer at their
 # centre, and those nets are routed again. A repeater of the global route's repair
-# came to 4 registers and 5 diodes here. Every other cell stays where it is.
+# came to 4 registers and 5 diodes here, and one long net to a single gate to 12
+# diodes. Every other cell stays where it is.
 set fanout_buffers 0
+set spare_diodes {}
 for {set round 0} {[llength [set over [over_fanout_nets]]] && $round < 2} {incr round} {
   global_route -start_incremental
   set old_names [dict create]
@@ -314,9 +261,24 @@ for {set round 0} {[llength [set over [over_fanout_nets]]] && $round < 2} {incr 
       lassign [$iterm getAvgXY] found x y
       lappend placed [list $iterm $x $y [expr {abs($x - $dx) + abs($y - $dy)}]]
     }
-    set moving [lrange [lsort -integer -decreasing -index 3 $placed] 0 [expr {$count - 8}]]
-    if {[llength $moving] < 2} {
-      error "[$net getName] drives $count loads, too few of them gates to move behind a buffer"
+    set needed [expr {$count - 7}]
+    if {[llength $placed] >= max(2, $needed)} {
+      set moving [lrange [lsort -integer -decreasing -index 3 $placed] 0 [expr {$needed - 1}]]
+      set master sg13g2_buf_2
+      set toward 1.0
+    } elseif {[llength $placed]} {
+      # Mostly diodes on one long wire: a repeater halfway to the gates takes them all,
+      # the diodes come off, and antenna repair runs again on the two halves
+      set moving $placed
+      set master sg13g2_buf_4
+      set toward 0.5
+      foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+          lappend spare_diodes [$iterm getInst]
+        }
+      }
+    } else {
+      error "[$net getName] drives $count loads and no gate"
     }
     set pins {}
     set x 0.0
@@ -327,10 +289,16 @@ for {set round 0} {[llength [set over [over_fanout_nets]]] && $round < 2} {incr 
       set x [expr {$x + [lindex $entry 1] / 1000.0 / [llength $moving]}]
       set y [expr {$y + [lindex $entry 2] / 1000.0 / [llength $moving]}]
     }
+    set x [expr {$dx / 1000.0 + $toward * ($x - $dx / 1000.0)}]
+    set y [expr {$dy / 1000.0 + $toward * ($y - $dy / 1000.0)}]
     set name "fanout_buffer_[incr fanout_buffers]"
-    insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_2 -load_pins $pins \
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell $master -load_pins $pins \
       -location [list $x $y] -buffer_name $name -net_name fanout_net
   }
+  foreach diode $spare_diodes {
+    odb::dbInst_destroy $diode
+  }
+  set spare_diodes {}
   set new_buffers {}
   foreach inst [$block getInsts] {
     if {![dict exists $old_names [$inst getName]]} {
@@ -391,8 +359,7 @@ report_stage 9_eco
 add_to_report 9_eco [concat {{} {extracted before repair}} $before {{} {extracted after repair}} [corner_slacks] \
   [list "" [format "%d instances changed, %d nets routed again, detailed route violations %d,\
   antenna nets %d before and %d after repair, %d buffers for nets over the fanout of 8, %.1f minutes" \
-  $changed [dict size $touched] $violations $antenna_nets_routed $antenna_nets $fanout_buffers $route_minutes] "" \
-  $trim ""] [clock_arrivals clk_core] [clock_arrivals clk_reg]]
+  $changed [dict size $touched] $violations $antenna_nets_routed $antenna_nets $fanout_buffers $route_minutes] ""] [clock_arrivals clk_core] [clock_arrivals clk_reg]]
 report_check_types -max_slew -max_capacitance -violators >> $out/9_eco.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} \
   -digits 3 -scenes slow > $out/9_eco_paths.rpt
