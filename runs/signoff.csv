@@ -1,33 +1,33 @@
 name,figure,value
 pt_tile,bench_tile_latency_cycles,52
-pt_tile,cell_area_um2,312059
-pt_tile,core_area_um2,492893
-pt_tile,die_area_um2,519296
+pt_tile,cell_area_um2,288390
+pt_tile,core_area_um2,465865
+pt_tile,die_area_um2,491543
 pt_tile,excepted_endpoints,0
 pt_tile,exceptions,2
-pt_tile,hold_slack_ns,0.046208
+pt_tile,hold_slack_ns,0.083583
 pt_tile,period_ns,7.5
-pt_tile,power_mw,12.4699
-pt_tile,setup_slack_ns,1.46554
+pt_tile,power_mw,11.3489
+pt_tile,setup_slack_ns,1.25934
 pt_tile,synth_cells,14261
 pt_tile,timed_endpoints,10474
-pt_tile,wire_length_um,601255
+pt_tile,wire_length_um,573000
 pt_top,bench_event_cycles,32
 pt_top,bench_traffic_from_ns,334432
 pt_top,bench_traffic_to_ns,377333
-pt_top,cell_area_um2,444998
-pt_top,core_area_um2,3.84244e+06
-pt_top,die_area_um2,3.91007e+06
+pt_top,cell_area_um2,422187
+pt_top,core_area_um2,3.68115e+06
+pt_top,die_area_um2,3.74755e+06
 pt_top,excepted_endpoints,332
 pt_top,exceptions,10
-pt_top,hold_slack_ns,0.09114
+pt_top,hold_slack_ns,0.110659
 pt_top,max_delays_ns,47.5
 pt_top,period_ns,7.5
-pt_top,power_mw,110.054
-pt_top,setup_slack_ns,0.345405
-pt_top,synth_cells,16586
-pt_top,timed_endpoints,16458
-pt_top,wire_length_um,1.81003e+06
+pt_top,power_mw,96.1203
+pt_top,setup_slack_ns,0.304155
+pt_top,synth_cells,16675
+pt_top,timed_endpoints,16566
+pt_top,wire_length_um,2.16832e+06
 pt_top_quality_cut,bench_event_cycles,32
 pt_top_quality_cut,bench_traffic_from_ns,334432
 pt_top_quality_cut,bench_traffic_to_ns,377333

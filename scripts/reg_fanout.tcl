@@ -5,7 +5,10 @@ FANOUT_ODB="$1" exec openroad -no_init -no_splash -exit "$0"
 
 # Count the loads of every register output through buffers and inverters on a placed
 # database. Each load that is not a buffer or an inverter counts once, and so does
-# every output port and every pin of a macro or hardened block.
+# every output port and every pin of a macro or hardened block. Antenna diodes are no
+# load of the logic and count for nothing: the specification counts on the placed
+# database, which has none, and on a routed database 20 diodes of the route's antenna
+# repair took one register from 15 loads to 35.
 set limit 24
 set odb $::env(FANOUT_ODB)
 if {![file readable $odb]} {
@@ -33,6 +36,9 @@ proc end_loads {net} {
     }
     set inst [$iterm getInst]
     set master [$inst getMaster]
+    if {[$master getName] eq "sg13g2_antennanp"} {
+      continue
+    }
     if {![passes_through $master]} {
       incr count
       continue
