@@ -583,6 +583,15 @@ in four steps, all measured at the slow corner on placement estimates:
    branch pushed more than 30 ps past the target takes the next faster cell.
    This replaces the trim step of release 1.1, which added ``sg13g2_buf_4``
    cells of about 0.12 ns at the top only.
+5. At the top, once routed globally, steps 2 and 4 run again on the global
+   routes, each round routed again incrementally before it is measured. Clock
+   nets that detour round the SRAM rows read slower there than their
+   placement estimates, and the first release run's branches, 0.30 ns apart
+   on placement estimates, spread over 1.16 ns once routed.
+
+Before these steps, every clock net that the tree builder left with more than
+8 loads is split into groups of at most 8 by place, each behind a buffer of
+the net's own size (at the top, the rank gate's root, which drove 16 stages).
 
 ``clk_reg`` has a tree of its own for the 91 registers of the register port.
 
@@ -912,7 +921,7 @@ clock trees            sized by level and balanced by branch (see Clock), with
 fanout                 every driver held to 8 loads through placement and
                        routing, the tiles' outputs included, and the nets that
                        antenna diodes take over the limit repaired before
-                       detailed routing
+                       detailed routing (tile) or after it (top)
 hold margin            0.08 ns at clock tree repair, so that each level keeps
                        0.05 ns once routed and extracted
 outlines               derived from the starting utilization (58% tile, 52%

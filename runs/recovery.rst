@@ -4,7 +4,9 @@ Release 1.2: power, cell and clock recovery
 Release 1.2 rebuilds both levels with the quality cut in the RTL and takes back
 power, cells and clock spread (*Specification*, section Release 1.2). This
 record covers the development runs that decided the flow, in a build of their
-own with 8 threads (6 for the top's separate stage runs), and the release run.
+own with 8 threads (6 for the top's separate stage runs), the first release
+run (fe326b6), the top's closure after it and the second release run
+(9cadeef), which is release 1.2's run of record.
 Release 1.1's figures come from its release build, rebuilt from a6c6bb7.
 
 Development runs
@@ -89,9 +91,11 @@ Power by cell kind
 
 ``scripts/power_kinds.py`` sums ``signoff``'s per-instance power table of the
 workload run (typical corner, ``test=workload`` activity) by cell kind.
-Release 1.1 is its release build (the ECO top); release 1.2 is the release
-run below (tile of the clean run, top of the same run before its repair-stage
-rerun).
+Release 1.1 is its release build (the ECO top); release 1.2 is the first
+release run below (tile of the clean run, top of the same run before its
+repair-stage rerun). The second release run, release 1.2's run of record,
+has the same tile and a top of 50.72 mW (96.12 mW for the block), its
+figures under Second release run.
 
 ==============================  ===========  ===========  ===========  ===========
 Kind (mW)                       Tile 1.1     Tile 1.2     Top 1.1      Top 1.2
@@ -117,8 +121,8 @@ The block draws 4 x 11.35 + 50.24 = 95.64 mW on the workload against
    power_kinds: block 110.60 mW = 4 x 12.47 + 60.72
    power_kinds: block 95.64 mW = 4 x 11.35 + 50.24
 
-Release run
------------
+First release run
+-----------------
 
 ``make signoff`` with ``THREADS=8`` from a fresh checkout of fe326b6 and an
 empty ``build/``. Three earlier release runs were stopped at the top's global
@@ -180,11 +184,189 @@ through, but the top's sign-off came out worse::
 
 Its fanout and cell count passed, but the change was taken back.
 
+Top closure
+-----------
+
+Runs after the first release run, each on the release placement of the top
+(the tile unchanged, content stamps equal) with 6 or 8 threads, judged at the
+tree, at global route and on the extracted routes.
+
+Clock tree. The late leaf of the first release run hangs on
+``clknet_3_5_1_u_output.gen_capture[3].capture_clock``, driven by an
+``sg13g2_buf_16`` north of the offset-table row (1,869, 1,283 um) for five
+leaves south of it (x 1,982 to 2,351 um, y 966 to 1,022 um). The only
+crossing near them is the 39 um gap between the outer offset table and the
+calibration table, and the routed net is about 4 mm long (Metal2 2,146 um,
+Metal3 959 um, Metal4 167 um, Metal5 709 um), 0.82 pF, 1.43 ns to the leaf.
+The global routes of that run already read the spread at 0.991 ns (placement
+estimates 0.298 ns).
+
+- Buffers gathered into the band of their loads. Each clock buffer whose
+  loads all lie in one band between or across the macro rows, while it lies in
+  another, moved to the centre of its loads. 256 buffers moved in four rounds;
+  after the sizing and balance the tree spread 0.484 ns at slow on placement
+  estimates (0.298 ns without), and setup after repair read -0.292 ns
+  (+0.567 ns without). Global routing ran for more than 40 extra iterations
+  and then a second pass with the clock nets' non-default rules dropped; the
+  run was stopped and the step taken out.
+- One capture gate for each tile and seed (16 gates of 51 registers instead of
+  4 of 204), in ``rtl/pt_output.sv``. The top bench, coverage and mutants
+  passed on it. At the tree, setup after repair was +0.587 ns and the spread
+  0.327 ns; global routing ran through 50 extra iterations and into a second
+  pass at both the old and the new adjustments (over 25 minutes each) and was
+  stopped. The RTL change was taken back.
+- Balance on the global routes (``flow/route_pt_top.tcl``). After global
+  routing, the leaves are sized again against their branch median and the
+  branches brought to one mean, each round routed again incrementally. On the
+  release placement the branch means moved from 3.400 to 3.819 ns to 3.719 to
+  4.026 ns and the top's registers spread 0.437 ns at slow on the global
+  routes. Once routed and extracted, the flat skew was 0.381 ns (first release
+  run 1.163 ns)::
+
+     clock_tree func slow: term a, largest spread inside a tile 0.202 ns (u_tile1)
+     clock_tree func slow: term b, spread of 64 branch means 0.171 ns (...)
+     clock_tree func slow: term c, largest spread inside a gated top branch 0.297 ns (u_output.gen_capture[0].u_capture_gate.u_icg)
+     clock_tree func slow: spread inside the top's ungated registers 0.380 ns
+     clock_tree func slow: FAIL, clk_core skew 0.381 ns over 13902 sinks, above 0.35 ns
+
+  The 26 latest leaves (3.85 to 3.96 ns) all lie under the calibration table,
+  east of x = 2,097 um, behind ``sg13g2_buf_16`` drivers fed through the
+  narrow gap; the earliest (3.58 to 3.60 ns) lie along the upper channel.
+- Earliest sinks raised on the extracted wires, in the ECO. A leaf of the top
+  whose earliest register, or a tile whose mean insertion less 0.10 ns, lay
+  more than 0.32 ns before the latest sink got an ``sg13g2_buf_1`` in front,
+  where that kept it under the latest: 55 leaves and tiles. The top's
+  registers spread 0.363 ns on the ECO's extraction (0.380 ns without), but
+  ``signoff`` read the top's setup at +0.091 ns against +0.299 ns without, on
+  the head multiplexer path below. The step was taken out.
+
+Global routing. With the tree two buffers larger (the rank gate's split) the
+adjustments of the first release run, 0.38 on Metal2 and 0.28 on Metal3, left
+an overflow of 1 after 50 extra iterations::
+
+   violation type: Horizontal congestion
+   	comment: capacity:8 usage:9 overflow:1
+   	bbox = (1641.6000, 1080.0000) - (1648.8000, 1087.2000) on Layer -
+
+at the south-west corner of the outer offset table. At 0.32 and 0.22 it
+routed after 23 extra iterations with no overflow, and detailed routing ended
+with no violation.
+
+Estimates after the balance. Estimated from the global routes alone after the
+balance's database edits, the next repair stopped::
+
+   [ERROR EST-0104] inconsistent parasitics state
+
+The route stage now estimates from placement, then from the global routes.
+
+Antennas. One round of antenna repair after detailed routing left one net of
+24; the route stage now repairs up to three rounds, as the ECO does.
+
+Setup. The top's worst path at slow, in both release runs, is
+``u_output.position[2]`` to ``u_output.head[26]`` through the head
+multiplexer, where an ``sg13g2_a22oi_1`` drives 0.18 to 0.19 pF of wire and
+takes 2.2 to 2.3 ns; setup repair resizes five cells on it and stops
+(``RSZ-0062``). With setup repaired to 0.3 ns at global route and in the ECO,
+``signoff`` read the top at +0.299 ns (first release run +0.041 ns) and the
+flat check +0.179 ns. Slews held to 1.5 ns at slow in the ECO repaired 118
+drivers (65 resized, 57 buffers), but with 1,059 nets routed again a capture
+register's output came to 0.385 pF and a capture leaf to 1.31 ns, and the
+ECO's extraction read setup -1.457 ns and hold -0.383 ns. That limit was
+taken out.
+
+Fanout. The rank gate's root, which the tree builder left driving 16 stages,
+is split in two groups of 8 after the tree is built
+(``split_wide_clock_nets``); sign-off's electrical check passed on the
+development top. One route-stage repeater, ``wire5962``, came to 4 registers
+and 5 antenna diodes; the ECO now puts the farthest gates of any net over 8
+loads, diodes counted, behind a buffer and routes them again. In the run with
+the 1.5 ns slew limit one net, ``gen_feeder[2].u_feeder.word_data[16]``, came
+to one gate and 12 diodes; where a net's loads are mostly diodes, a repeater
+halfway to its gates takes them and the diodes come off. That run put 8
+buffers so, and the top's fanout check passed on it. The limit buffers for
+slew and load take at most 6 loads each.
+
+Second release run
+------------------
+
+``make signoff`` with ``THREADS=8`` from a fresh checkout of 9cadeef and an
+empty ``build/``, 78 minutes (09:45 to 11:03). An earlier start on 479297d
+was stopped in the tile's flow, because the ECO's fanout step of that commit
+stopped on a net of one gate and 12 diodes in a development run. The top's
+tree, global route and ECO repeated those of the development run on the same
+placement (the tree's report equal line for line). The verdicts::
+
+   SIGNOFF PASS pt_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+   SIGNOFF PASS pt_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+and, each in its own ``--out`` on that build::
+
+   SIGNOFF PASS pt_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS pt_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The top's figures: setup +0.304 ns at slow, hold +0.111 ns at fast, power
+96.12 mW on the workload. The ECO's own extraction read setup +0.185 ns and
+hold +0.095 ns, with one buffer put behind a net over 8 loads. The project's
+steps, ``signoff steps: 4 failed``::
+
+   tile_lanes: PASS
+   four_state netlist: PASS
+   scan_shift pt_tile: PASS
+   scan_shift pt_top: PASS
+   FAIL aspect             1.707 (die 2529.1 x 1481.8 um), target 1.60 within 5%
+   FAIL 1 register outputs drive more than 24 loads
+   cell_counts: PASS, 79989 cells placed in 4 tiles and the top, within 76950 to 85050
+   fanout: PASS, every net of build/pt_tile/6_final.odb within its Liberty max_fanout
+   fanout: PASS, every net of build/pt_top/6_final.odb within its Liberty max_fanout
+   flat_timing slow: FAIL, setup 0.185 ns below 0.20 ns
+   flat_timing fast: PASS, setup 1.581 ns (at least 0.00), hold 0.075 ns (at least 0.05)
+   clock_tree func slow: FAIL, clk_core skew 0.381 ns over 13902 sinks, above 0.35 ns
+   clock_tree func fast: PASS, clk_core skew 0.263 ns over 13902 sinks
+   output_rank: PASS
+   antenna_strict pt_tile: 0 violations in 31 rules checked, 120 s
+   antenna_strict pt_top: 0 violations in 31 rules checked, 467 s
+
+The register over 24 was ``gen_feeder[1].u_feeder.word_data[17]``: 15
+registers through a chain of repair buffers to the holding registers of
+tiles 2 and 3, and 20 antenna diodes on that chain, which the script
+counted as loads. The specification counts register fanout on the placed
+database, where there are none, so ``scripts/reg_fanout.tcl`` now leaves
+antenna diodes out (828d94a). Run again on the release run's databases, and
+on release 1.0's placement without register copies as the bad input::
+
+   PASS every register output drives at most 24 loads      (top, worst 21)
+   PASS every register output drives at most 24 loads      (tile, worst 21)
+   FAIL 34 register outputs drive more than 24 loads       (merged tile placement)
+
+The check's other steps are unchanged; the three other failures stand in
+``signoff/pending``. ``make handoff`` then built and read back the views of
+both levels (``handoff: both levels built and read back``).
+
+Clock tree cells of the routed databases by master, from
+``scripts/cell_counts.tcl`` (all is 4 tiles and the top)::
+
+   sg13g2_buf_1            tile 40     top 119    all 279
+   sg13g2_buf_2            tile 382    top 399    all 1,927
+   sg13g2_buf_4            tile 49     top 95     all 291
+   sg13g2_buf_8            tile 228    top 590    all 1,502
+   sg13g2_buf_16           tile 1      top 21     all 25
+   sg13g2_dlygate4sd1_1    tile 0      top 109    all 109
+   sg13g2_slgcp_1          tile 38     top 59     all 211
+
+Power by kind on the workload, top of this run (tile as in the first run)::
+
+   registers 13.45 mW, clock tree buffers 7.34 mW (1,224: 110 CTS delay
+   buffers 1.57 mW, 150 balance cells 0.44 mW, 7 SRAM clock buffers
+   0.05 mW), clock gates 0.13 mW, alignment buffers 24.24 mW, offset tables
+   0.64 mW, calibration table 0.20 mW, logic, buffers and inverters 4.72 mW;
+   total 50.72 mW
+   power_kinds: block 96.12 mW = 4 x 11.35 + 50.72
+
 Cells
 -----
 
-``scripts/cell_counts.tcl`` stopped on the release run's unloaded top buffer
-before its tables. On the top of the repair-stage rerun above, which
+``scripts/cell_counts.tcl`` stopped on the first release run's unloaded top
+buffer before its tables. On the top of the repair-stage rerun above, which
 removes that buffer and changes nothing before it, it passes, and its tables
 give the classes before and after (release 1.1 from its release build, routed ECO top)::
 
@@ -212,7 +394,14 @@ tiles' outputs included, and the SRAM pin buffers hold the SRAM input timing
 of release 1.0. Hold buffers grew at the top, from 1,004 to 1,478, with the
 0.08 ns margin and the wider clock spread of the capture trees.
 
-Clock tree cells by master after routing (``scripts/cell_counts.tcl``); by
+In the second release run the top's routed cells are: tie cells 694, port
+buffers 242, SRAM pin buffers 310, repair and fanout buffers 1,972, hold
+buffers 1,465, clock tree buffers 964, clock delay buffers 110, balance cells
+150, no dummy loads, 22,399 in all; the placed total is again 79,989 and the
+routed total 86,239 (``cell_counts: PASS``).
+
+Clock tree cells by master after routing in the first release run
+(``scripts/cell_counts.tcl``; the second is under Second release run); by
 level, ``scripts/clock_tree.tcl`` writes ``tree_levels.rst`` beside its report:
 
 =========================  ============  ============

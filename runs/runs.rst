@@ -8,7 +8,9 @@ after the repair at global route and once the routes are extracted at maximum
 RC, before the ECO. For the quality cut (rows ``qc-``), it gives setup at
 the slow corner once the ECO is routed and extracted, before and after the
 repair on those routes. Rows ``r12-`` are the development runs of release 1.2,
-whose tile row is its second sign-off run. A dash marks a figure that the stage
+whose tile row is its second sign-off run, and its two release runs; rows
+``c13-`` are the top's closure runs between them, on the first release run's
+placement ("stopped" marks a global route stopped in its extra iterations). A dash marks a figure that the stage
 does not give.
 
 ============  =======  ============  ======  ======  ======  ===============  ========  ===  =======  ========================
@@ -53,4 +55,12 @@ r12-top-3     pt_top   global route  --      --      --      --               0 
 r12-top-4     pt_top   ECO           -0.265  -0.265  +0.026  -0.021 / -0.576  0         0    418,058  ``recovery.rst``
 r12-release   pt_tile  sign-off      +1.259  0       +0.084  --               0         0    288,390  ``recovery.rst``
 r12-release   pt_top   sign-off      +0.041  0       +0.110  +0.125 / -0.402  0         0    420,690  ``recovery.rst``
+c13-gather    pt_top   clock tree    -0.292  -1.804  +0.062  --               stopped   --   415,543  ``recovery.rst``
+c13-gates     pt_top   clock tree    +0.587  0       +0.068  --               stopped   --   414,779  ``recovery.rst``
+c13-route     pt_top   global route  --      --      --      --               1         --   --       ``recovery.rst``
+c13-balance   pt_top   sign-off      +0.299  0       +0.111  +0.053 / -0.319  0         0    422,178  ``recovery.rst``
+c13-trim      pt_top   sign-off      +0.091  0       +0.106  +0.053 / -0.319  0         0    422,730  ``recovery.rst``
+c13-slew      pt_top   ECO           -1.457  -7.907  -0.438  +0.053 / -0.319  0         0    424,308  ``recovery.rst``
+r12-release2  pt_tile  sign-off      +1.259  0       +0.084  --               0         0    288,390  ``recovery.rst``
+r12-release2  pt_top   sign-off      +0.304  0       +0.111  +0.053 / -0.319  0         0    422,187  ``recovery.rst``
 ============  =======  ============  ======  ======  ======  ===============  ========  ===  =======  ========================
