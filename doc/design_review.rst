@@ -236,6 +236,8 @@ candidate, as defined in *Interface*.
      - medium
      - The skew is budgeted by term in the specification's clocking section,
        the branches are balanced with steps of one small buffer, and the
-       leaves are sized to their branch's median.
+       leaves are sized to their branch's median; at the top both run again
+       on the global routes.
      - ``scripts/clock_tree.tcl`` in ``make signoff``, which fails over
-       0.35 ns and prints each term
+       0.35 ns and prints each term; the release run of 9cadeef measured
+       0.381 ns, a miss that stands in ``signoff/pending``

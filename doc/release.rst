@@ -188,48 +188,48 @@ Release 1.2
 
 Release 1.2 has the function of release 1.1, with the quality cut in the RTL,
 and recovers power, cells and clock spread (*Specification*, section
-Release 1.2). It is not signed off: the tile is, the top is not.
-``runs/recovery.rst`` records the runs.
+Release 1.2). Both levels are signed off; three of the project's own targets
+are missed, each in ``signoff/pending``. ``runs/recovery.rst`` records the
+runs.
 
 Verdicts
 --------
 
-``make signoff`` with ``THREADS=8`` ran from a fresh checkout of fe326b6 with
-an empty ``build/``. Three earlier release runs were stopped at the top's
-global route (a tie net of 891 pins, then overflow with the routing
-adjustments of release 1.1, then overflow on Metal5), and each fix went into
-the commit of the next run.
+The release run is ``make signoff`` with ``THREADS=8`` from a fresh checkout
+of 9cadeef with an empty ``build/`` (78 minutes). The build inputs are those
+of 9cadeef; later commits change the register fanout script and records only.
 
 ===========================================  ===========================================
 Run                                          Result
 ===========================================  ===========================================
 ``signoff run signoff/pt_tile.toml``         SIGNOFF PASS pt_tile: 28 passed
 ``signoff run ... --release``, own folder    SIGNOFF PASS pt_tile: 29 passed
-``signoff run signoff/pt_top.toml``          SIGNOFF FAIL pt_top: 28 passed; failed:
-                                             electrical (one clock buffer driving 16
-                                             branches) and goals (setup +0.041 ns
-                                             against +0.20 ns)
+``signoff run signoff/pt_top.toml``          SIGNOFF PASS pt_top: 30 passed
+``signoff run ... --release``, own folder    SIGNOFF PASS pt_top: 31 passed
 tile bench at every ``LANES``, four-state    pass
 and scan shift simulations, tile floorplan,
-register fanout, tile fanout, output rank
+cell counts, fanout of both levels, output
+rank, strict antenna deck on both GDS
 top floorplan check                          fail, aspect 1.707 against 1.60 within 5%
-``scripts/cell_counts.tcl``                  fail, a repair buffer that drives nothing
-``scripts/fanout.tcl`` on the top            fail, 2 nets over 8
-``scripts/flat_timing.tcl``                  fail at slow, setup -0.065 ns
-``scripts/clock_tree.tcl``                   fail at slow, skew 1.163 ns
+``scripts/reg_fanout.tcl`` on the top        fail, 35 loads counting 20 antenna diodes;
+                                             pass with diodes left out (828d94a)
+``scripts/flat_timing.tcl``                  fail at slow, setup +0.185 ns against
+                                             +0.20 ns; fast passes
+``scripts/clock_tree.tcl``                   fail at slow, skew 0.381 ns against
+                                             0.35 ns; fast 0.263 ns
 ===========================================  ===========================================
 
-The top's sign-off in that run was stopped by mistake after eight minutes and
-run again on the same build with its own ``--out``; the verdict above is that
-of the second run. ``make handoff`` then built and read back the views of
-both levels on that build.
+``make handoff`` then built and read back the views of both levels on that
+build.
 
-The top's repair stage was then changed to remove a buffer that drove nothing
-and to split the 16-branch clock stage, and run again from that stage on a
-copy of the build (ec0ba6f). It fixed the fanout and the cell count, but
-sign-off failed setup at slow (-0.209 ns, inside the output stage) and the
-slew of two pins, so the change was taken back and the release stands at the
-build inputs of fe326b6.
+An earlier release run, of fe326b6, signed off the same tile and failed the
+top on one clock stage over the fanout of 8 and on its setup goal
+(+0.041 ns); its skew was 1.163 ns. The top was closed on that run's
+placement (``runs/recovery.rst``, section Top closure): clock nets split at
+the fanout limit, the tree balanced again on the global routes, setup
+repaired to 0.3 ns at global route and in the ECO, global-route adjustments
+of 0.32 on Metal2 and 0.22 on Metal3, three rounds of antenna repair after
+detailed routing, and nets that diodes take over 8 loads repaired in the ECO.
 
 Main figures
 ------------
@@ -237,17 +237,18 @@ Main figures
 ==============================  ==========================  ==========================
 Figure                          release 1.1                 release 1.2
 ==============================  ==========================  ==========================
-block power on the workload     110.60 mW                   95.64 mW
+block power on the workload     110.60 mW                   96.12 mW
 placed cells, 4 tiles and top   92,115                      79,989
 tie cells, final databases      14,405                      2,078
 tile clock tree power           3.89 mW, 899 cells          2.71 mW, 700 cells
 offset tables                   10.44 mW                    0.64 mW
-tile clock spread, slow         0.240 ns                    0.201 ns
-flat ``clk_core`` skew, slow    0.472 ns                    1.163 ns
+tile clock spread, slow         0.240 ns                    0.202 ns
+flat ``clk_core`` skew, slow    0.472 ns                    0.381 ns
 tile setup / hold               +1.466 / +0.046 ns          +1.259 / +0.084 ns
-top setup / hold                +0.158 / +0.089 ns          +0.041 / +0.110 ns
-flat setup / hold               +0.076 / +0.037 ns          -0.065 / +0.075 ns
-register fanout, tile / top     21 / 23                     21 / 24
+top setup / hold                +0.158 / +0.089 ns          +0.304 / +0.111 ns
+flat setup / hold               +0.076 / +0.037 ns          +0.185 / +0.075 ns
+nets over a fanout of 8         2                           0
+register fanout, tile / top     21 / 23                     21 / 21
 die, tile                       536.64 x 967.68 um          522.24 x 941.22 um
 die, top                        2,529.12 x 1,546.02 um      2,529.12 x 1,481.76 um
 ==============================  ==========================  ==========================
@@ -255,12 +256,9 @@ die, top                        2,529.12 x 1,546.02 um      2,529.12 x 1,481.76 
 Open items
 ----------
 
-- The rows of ``signoff/pending``: the top's clock skew, flat setup, own
-  setup, fanout, floorplan aspect and the electrical fanout of its rank
-  clock tree.
-- The pin order of the top changed on the west edge and in the north west
-  group; names, edges and layers are kept (``signoff/pending``).
+- The rows of ``signoff/pending``: the top's flat clock skew (0.381 ns), flat
+  setup at slow (+0.185 ns), floorplan aspect (1.707) and pin order.
 - The tree builder's delay chains at the top (110 ``sg13g2_buf_8``) remain;
-  the balance step works around them.
+  the balance steps work around them.
 - The offset-table proof covers one feeder, in functional mode, at the
   feeder and register-block interface (*Specification*, section on mutants).
