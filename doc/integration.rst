@@ -97,22 +97,22 @@ Clock pin     Corner   Mean, top  Port         Min, all   Mean, all  Max, all
                        registers  registers    sinks      sinks      sinks
                        (ns)       within (ns)  (ns)       (ns)       (ns)
 ============  =======  =========  ===========  =========  =========  =========
-``clk_core``  slow     3.474      0.383        3.285      3.473      4.448
-``clk_core``  typical  2.159      0.312        --         --         --
-``clk_core``  fast     1.437      0.271        1.338      1.410      2.161
-``clk_reg``   slow     0.859      0.045        0.834      0.859      0.904
-``clk_reg``   typical  0.530      0.027        --         --         --
-``clk_reg``   fast     0.345      0.016        0.336      0.345      0.361
+``clk_core``  slow     3.699      0.172        3.576      3.713      3.957
+``clk_core``  typical  2.295      0.158        --         --         --
+``clk_core``  fast     1.525      0.145        1.465      1.520      1.727
+``clk_reg``   slow     0.874      0.044        0.844      0.873      0.918
+``clk_reg``   typical  0.538      0.027        --         --         --
+``clk_reg``   fast     0.350      0.016        0.339      0.350      0.366
 ============  =======  =========  ===========  =========  =========  =========
 
-Scan mode gives the same figures. The earliest and the latest ``clk_core``
-sinks are both registers of the output stage, and the tiles' registers are
-clocked from 3.286 to 3.651 ns at slow. The flat skew of ``clk_core`` at slow
-is therefore 1.163 ns over 13,902 sinks, which misses the specification's
-0.35 ns. Most of it lies in one gated branch of the output stage
-(``u_output.gen_capture[3].u_capture_gate``, 204 registers from 3.285 to
-4.448 ns). Each tile spreads by 0.201 ns and the branch means of the top by
-0.238 ns.
+Scan mode gives the same figures. The tiles' registers are clocked from 3.576
+to 3.883 ns at slow, and the top's from 3.577 to 3.957 ns; the latest are
+output-stage and holding registers under the calibration table. The flat skew
+of ``clk_core`` at slow is therefore 0.381 ns over 13,902 sinks, which misses
+the specification's 0.35 ns by 31 ps (0.263 ns at fast). Each tile spreads by
+0.202 ns, one gated branch of the top by up to 0.297 ns
+(``u_output.gen_capture[0].u_capture_gate``) and the branch means of the top
+by 0.171 ns.
 
 The *Momentum stage specification*, section Clock, describes the tree, and
 its section Skew budget shares the skew of ``clk_core`` out between the tiles,
@@ -307,7 +307,7 @@ and ideal supplies at the pins of each level.
 Level  ``VDD``            ``VSS``            Share
 =====  =================  =================  =====
 tile   0.067% (0.80 mV)   0.061% (0.74 mV)   1.5%
-top    0.196% (2.35 mV)   0.141% (1.70 mV)   1.5%
+top    0.190% (2.28 mV)   0.143% (1.71 mV)   1.5%
 sum    0.26%              0.20%              3%
 =====  =================  =================  =====
 
@@ -370,12 +370,9 @@ that made them, so it does not rebuild the back end. Build them with
 ``make final-tile`` and ``make final-top`` first. A view is written again only
 when the content of its inputs changes.
 
-In the release run, the tile is signed off and the top is not. The top's
-sign-off failed on one clock buffer of the output stage that drives 16 loads
-against a limit of 8, and on setup at slow, +0.041 ns against the goal of
-+0.20 ns (release notes, section Release 1.2). The views and the figures in
-this section come from ``make handoff`` on the release run's final databases
-all the same.
+In the release run of release 1.2 (9cadeef), both levels are signed off. The
+views and the figures in this section come from ``make handoff`` on that
+run's final databases.
 
 The files below are in the folder of each level, with ``L`` for the level
 (``pt_tile`` or ``pt_top``), ``C`` for the corner (``slow``, ``typ`` or
@@ -474,9 +471,9 @@ Level     Corner  Clock to output  Clock to output  Least insertion
 pt_tile   slow    -0.003           +0.054           0.000
 pt_tile   typ     -0.003           +0.041           0.000
 pt_tile   fast    -0.003           +0.031           0.000
-pt_top    slow    -0.001           +0.075           -1.391
-pt_top    typ     -0.001           +0.054           -0.874
-pt_top    fast    -0.001           +0.042           -0.600
+pt_top    slow    -0.001           +0.078           -1.391
+pt_top    typ     -0.001           +0.057           -0.874
+pt_top    fast    -0.001           +0.044           -0.600
 ========  ======  ===============  ===============  ================
 
 The last two columns are printed and not judged, because
@@ -487,11 +484,11 @@ outputs. In the views of top-final-2, an earlier run of release 1.0, the
 top's least insertion delay was the arrival at the tiles' clock pins, 1.08 ns
 short of its earliest register, which sat in a tile.
 
-At the top, the earliest change comes up to 0.042 ns (fast, at
-``scan_out[4]``) before the view says, and up to 0.075 ns at slow. As in
+At the top, the earliest change comes up to 0.044 ns (fast, at
+``scan_out[4]``) before the view says, and up to 0.078 ns at slow. As in
 top-final-2, the least ``clk_core`` insertion delay of the top's views is the
-arrival at the tiles' clock pins (1.514 ns at slow), while the netlist, which
-times the tiles by their own views, gives 2.905 ns. The difference equals the
+arrival at the tiles' clock pins (1.841 ns at slow), while the netlist, which
+times the tiles by their own views, gives 3.232 ns. The difference equals the
 tile's own least insertion delay (1.391 ns at slow, 0.874 ns typical and
 0.600 ns fast). Balance the chip's tree against the figures under `Clocks and
 resets`_, not against the view's ``min_clock_tree_path``.
