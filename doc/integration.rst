@@ -291,8 +291,8 @@ kit's minimum densities. ``make density`` gives the figures of each level
 (``runs/density.rst``).
 
 Over the whole top, the layout of the release run has Activ at 32.7%,
-Metal1 at 26.4%, Metal2 to Metal4 at 12 to 15%, Metal5 at 31.1% and each top
-metal at 5.8%, against minimums of 35% (25% for the top metals). No layer is
+Metal1 at 26.4%, Metal2 to Metal4 at 11.5 to 15%, Metal5 at 30.9% and each
+top metal at 5.8%, against minimums of 35% (25% for the top metals). No layer is
 over its maximum.
 
 The specification's static IR-drop limit of 3% per rail is shared between

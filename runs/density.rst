@@ -45,7 +45,7 @@ and the deck reports no plate short of slits. The chip's fill has to add
 about 25 points of density on Metal2 to Metal4 and about 9 on Metal1.
 
 ``make check-density-script`` writes a 200 x 200 um layout with a solid
-Metal2 plate (``tests/cases/density_bad.py``).12.29
+Metal2 plate (``tests/cases/density_bad.py``).
 
    density density_bad: Metal2     100.00%  [Min = 35.00%,  Max = 60.00%]
    density density_bad: M2.k: 1 (FAIL, fill cannot repair it)
@@ -55,3 +55,28 @@ The same plate gives no item of the slit rule ``Slt.i_M2``: the deck
 measures the slits that a plate has, and a plate with none is not reported.
 A wide plate without slits in either level would therefore pass this check.
 Neither level was searched for such plates by other means.
+
+Release 1.2
+-----------
+
+``make density`` with 4 threads on the build of release 1.2's release run
+(9cadeef) ended ``density: 0 of 2 layouts failed``::
+
+   density pt_tile: 7 items of 37 rules run, 0 that fill cannot repair, 49 s
+   density pt_top: 67 items of 37 rules run, 0 that fill cannot repair, 359 s
+
+==========  ============  =======  =======
+Layer       Limits (%)    pt_tile  pt_top
+==========  ============  =======  =======
+Activ       35 to 55      34.71    32.68
+GatPoly     15 or more    21.20    21.08
+Metal1      35 to 60      28.28    26.41
+Metal2      35 to 60      9.82     12.68
+Metal3      35 to 60      8.60     15.00
+Metal4      35 to 60      8.60     11.50
+Metal5      35 to 60      46.75    30.85
+TopMetal1   25 to 70      0.00     5.75
+TopMetal2   25 to 70      0.00     5.75
+==========  ============  =======  =======
+
+Every item is a minimum for the chip's fill; no layer is over its maximum.
