@@ -127,7 +127,7 @@ abstract-tile: $(EARLY_VIEWS)
 TILE_VIEWS := $(TILE)/10_views.rpt
 
 # Top, on the tile's abstract
-$(eval $(call level_flow,pt_top,$(TILE_VIEWS),3_macros))
+$(eval $(call level_flow,pt_top,$(TILE_VIEWS) flow/pt_top_pins.txt,3_macros))
 
 $(TOP)/3_macros.sum: $(TOP)/2_floorplan.odb flow/macros.tcl flow/floorplan_pt_top.tcl flow/settings_pt_top.tcl \
   constraints/pt_top_func.sdc $(SESSION) FORCE
@@ -149,6 +149,12 @@ check-tile: $(TILE)/6_place.odb
 
 check-top: $(TOP)/6_place.odb
 	@failed=0; scripts/check_floorplan.tcl pt_top $< || failed=1; scripts/reg_fanout.tcl $< || failed=1; exit $$failed
+
+# Pin order of the final top on every edge against release 1.2's list
+PIN_LIST := flow/pt_top_pins.txt
+.PHONY: check-pins
+check-pins:
+	@scripts/pin_order.py check $(PIN_LIST) $(TOP)/6_final.def
 
 # Show that each check fails on its deliberately bad case
 CASES := $(BUILD)/flow_scratch/cases
@@ -178,6 +184,33 @@ check-scan-script:
 	@grep -F "$$(cat $(SCAN_CASE)/flop.txt) (" $(SCAN_CASE)/run.log | grep "is on no chain" > /dev/null \
 	  || { echo "scan_shift.sh failed, but not on $$(cat $(SCAN_CASE)/flop.txt) being on no chain"; exit 1; }
 	@echo "scan_shift.sh caught $$(cat $(SCAN_CASE)/flop.txt) on no chain"
+
+# Show that the pin order check fails on a copy of a DEF with the first two pins of the
+# west edge swapped. The copy trades their names in the PINS section, so each pin stands
+# where the other stood. The DEF itself must pass first.
+PIN_DEF ?= $(TOP)/6_final.def
+PIN_CASE ?= $(BUILD)/ownchecks/pins_swapped
+PIN_SWAP = $(shell awk '$$1 == "west" && ++count <= 2 {print $$2}' $(PIN_LIST))
+.PHONY: check-pin-script
+check-pin-script:
+	@mkdir -p $(PIN_CASE)
+	@echo "pin_order.py must pass on $(PIN_DEF)"
+	@scripts/pin_order.py check $(PIN_LIST) $(PIN_DEF)
+	@echo "Swapping $(word 1,$(PIN_SWAP)) and $(word 2,$(PIN_SWAP)) in $(PIN_CASE)/pt_top.def"
+	@awk -v first='$(word 1,$(PIN_SWAP))' -v second='$(word 2,$(PIN_SWAP))' \
+	  '/^PINS / {pins = 1} /^END PINS/ {pins = 0} \
+	  pins && $$1 == "-" && ($$2 == first || $$2 == second) \
+	  {other = $$2 == first ? second : first; if ($$5 == $$2) $$5 = other; $$2 = other; swapped++} \
+	  {print} END {exit swapped != 2}' $(PIN_DEF) > $(PIN_CASE)/pt_top.def \
+	  || { echo "$(PIN_DEF) lacks one of the pins"; exit 1; }
+	@echo "pin_order.py must fail on $(PIN_CASE)/pt_top.def with the west edge out of order"
+	@if scripts/pin_order.py check $(PIN_LIST) $(PIN_CASE)/pt_top.def | tee $(PIN_CASE)/run.log; then \
+	  echo "not caught"; exit 1; fi
+	@grep "FAIL west" $(PIN_CASE)/run.log \
+	  | grep -F "$(word 1,$(PIN_SWAP)) listed, $(word 2,$(PIN_SWAP)) found (other order)" > /dev/null \
+	  && grep -F "FAIL, 1 of 4 edges differ" $(PIN_CASE)/run.log > /dev/null \
+	  || { echo "pin_order.py failed, but not on the swap alone"; exit 1; }
+	@echo "pin_order.py caught $(word 1,$(PIN_SWAP)) and $(word 2,$(PIN_SWAP)) swapped on the west edge"
 
 # The tile through placement with its checks, as CI runs them
 ci-flow: check-scripts check-tile
@@ -285,6 +318,7 @@ SIGNOFF_STEPS = \
   "scripts/scan_shift.sh pt_top $(TOP)/6_final.v $(TILE)/6_final.v" \
   "scripts/check_floorplan.tcl pt_tile $(TILE)/6_place.odb" \
   "scripts/check_floorplan.tcl pt_top $(TOP)/6_place.odb" \
+  "scripts/pin_order.py check $(PIN_LIST) $(TOP)/6_final.def" \
   "scripts/reg_fanout.tcl $(TILE)/6_final.odb" \
   "scripts/reg_fanout.tcl $(TOP)/6_final.odb" \
   "scripts/cell_counts.tcl $(TILE) $(TOP)" \
