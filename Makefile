@@ -273,15 +273,35 @@ test-own:
 	@echo "Four-state simulation after reset"
 	@scripts/four_state.sh rtl
 
-# Equivalence proofs of the mutants that the top's ports do not show, the proof of the
-# BUSY rule that the calibration proof assumes, and the proof of the offset tables' read
-# enable against release 1.1's feeder, outside CI. Each entry is SETUP[:PATCH] of
-# tests/mutants; the target fails unless every proof passes.
-MUTANT_PROOFS ?= tile_outer_match output_index_mask cal_read_enable busy_rule feeder_read_enable
-.PHONY: prove-mutants
+# Equivalence proofs of the mutants that the top's ports do not show, the proofs of the
+# rank order and the BUSY rule that two of them assume, and the proof of the offset tables'
+# read enable against release 1.1's feeder, outside CI. Each entry is SETUP[:PATCH] of
+# tests/mutants. A proof is stopped at the timeout of its .sby (1800 s where none is set), and
+# the target fails unless every proof passes within its limit.
+MUTANT_PROOFS ?= tile_outer_match output_rank_order output_index_mask cal_read_enable busy_rule \
+  feeder_read_enable
+.PHONY: prove-mutants check-prove-script
 prove-mutants:
 	@echo "Mutant proofs: $(MUTANT_PROOFS)"
 	@MUTANT_BUILD=$(BUILD)/mutants scripts/prove_mutants.sh $(MUTANT_PROOFS)
+
+# Show that a proof is stopped at its limit with its engine. The rank proof is given 20 s,
+# which ends inside its PDR search, so yosys-abc must be among the stopped processes and
+# nothing of the session may be left.
+PROVE_CASE := $(BUILD)/ownchecks/prove_limit
+check-prove-script:
+	@mkdir -p $(PROVE_CASE)
+	@echo "prove_mutants.sh must stop output_rank_order at a limit of 20 s"
+	@if MUTANT_LIMIT=20 MUTANT_BUILD=$(PROVE_CASE) scripts/prove_mutants.sh output_rank_order \
+	  | tee $(PROVE_CASE)/run.log; then echo "not caught"; exit 1; fi
+	@grep -q "output_rank_order: FAIL, time limit of 20 s reached" $(PROVE_CASE)/run.log \
+	  || { echo "prove_mutants.sh failed, but not on the time limit"; exit 1; }
+	@grep "stopped session" $(PROVE_CASE)/run.log | grep -qw yosys-abc \
+	  || { echo "yosys-abc was not among the stopped processes"; exit 1; }
+	@session=$$(sed -n 's/.*stopped session \([0-9]*\):.*/\1/p' $(PROVE_CASE)/run.log); \
+	  [ -n "$$session" ] || { echo "no session was reported"; exit 1; }; \
+	  if ps -o pid=,comm= -s "$$session"; then echo "session $$session still has processes"; exit 1; fi
+	@echo "prove_mutants.sh stopped output_rank_order and its yosys-abc at 20 s"
 
 # The kit's density rules on the final GDS of the tile, the top and the ECO top, outside
 # make signoff and CI. Nothing is rebuilt: a missing GDS fails. Minimum densities are left

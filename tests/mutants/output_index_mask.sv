@@ -69,11 +69,14 @@ module output_index_mask (
   logic [31:0] gate_read_data;
   logic        gate_trk_valid;
   logic [31:0] gate_trk_data;
+  logic        gold_selecting;
+  logic [63:0] gold_rank;
+  logic        gate_selecting;
+  logic [63:0] gate_rank;
 
-  pt_output gold (
+  output_ranks gold (
     .clk              (clk),
     .rst_n            (rst_n),
-    .scan_en          (1'b0),
     .cand_valid       (cand_valid),
     .cand_data        (cand_data),
     .table_enable     (table_enable),
@@ -82,13 +85,14 @@ module output_index_mask (
     .table_write_data (table_write_data),
     .table_read_data  (gold_read_data),
     .trk_valid        (gold_trk_valid),
-    .trk_data         (gold_trk_data)
+    .trk_data         (gold_trk_data),
+    .selecting        (gold_selecting),
+    .rank             (gold_rank)
   );
 
-  pt_output gate (
+  output_ranks gate (
     .clk              (clk),
     .rst_n            (rst_n),
-    .scan_en          (1'b0),
     .cand_valid       (cand_valid),
     .cand_data        (masked),
     .table_enable     (table_enable),
@@ -97,8 +101,32 @@ module output_index_mask (
     .table_write_data (table_write_data),
     .table_read_data  (gate_read_data),
     .trk_valid        (gate_trk_valid),
-    .trk_data         (gate_trk_data)
+    .trk_data         (gate_trk_data),
+    .selecting        (gate_selecting),
+    .rank             (gate_rank)
   );
+
+  // Assume the order that output_rank_order proves on the whole stage: equal ranks in both
+  // copies, each taken once, while either copy selects. The .sby cuts the rank registers free,
+  // so that the search never has to rebuild that order from the comparators.
+  logic ranks_distinct;
+
+  always @* begin
+    ranks_distinct = 1'b1;
+    for (int low = 0; low < 16; low++) begin
+      for (int high = low + 1; high < 16; high++) begin
+        if (gold_rank[4 * low +: 4] == gold_rank[4 * high +: 4]) begin
+          ranks_distinct = 1'b0;
+        end
+      end
+    end
+  end
+
+  always @* begin
+    if (gold_selecting || gate_selecting) begin
+      assume (gold_rank == gate_rank && ranks_distinct);
+    end
+  end
 
   always @* begin
     assert (gold_read_data == gate_read_data);
