@@ -12,7 +12,9 @@ of release 1.1, on the patched bench and on the ECO top, and each passed in
 the release run of release 1.1 (``runs/quality_cut.rst``). Rows 18 to 21 come
 from the review of the plan of release 1.2, the recovery of power, cells and
 clock spread with the quality cut in the RTL (*Momentum stage
-specification*, section Release 1.2).
+specification*, section Release 1.2). Rows 22 to 26 come from the review of
+the plan of release 1.3, which builds the top in an outline at the
+specification's aspect ratio (section Release 1.3).
 
 Bench runs are named by their ``test`` plusarg. ``E`` is the number of cycles
 per event and ``L`` the tile latency from ``evt_close`` to the first
@@ -241,3 +243,61 @@ candidate, as defined in *Interface*.
      - ``scripts/clock_tree.tcl`` in ``make signoff``, which fails over
        0.35 ns and prints each term; the release run of 9cadeef measured
        0.381 ns, a miss that stands in ``signoff/pending``
+   * - 22
+     - North pin gaps sized at about 64 um for about 60 pins each. The west
+       group has 69 pins (``clk_core``, ``rst_core_n``, ``scan_en``, 17
+       ``scan_in``, 17 ``scan_out`` and 32 ``reg_wdata``), which need
+       65.28 um at two Metal4 tracks, more than such a gap leaves inside its
+       margins. Pin placement fails, and the fixed order forbids moving pins
+       to the east group.
+     - high
+     - Each gap is sized from its own pin count at two tracks a pin plus
+       6 um at each end: 78.24 um for the west group and 62.88 um for the
+       east group's 53.
+     - the top's floorplan stage, which stops when a row of pins does not
+       fit, ``scripts/check_floorplan.tcl`` (pin sides) and
+       ``scripts/pin_order.py`` in ``make signoff``
+   * - 23
+     - The rule that no clock net crosses a macro row through a gap
+       excludes every route. The SRAMs block Metal1 to Metal4 and Metal5
+       runs east and west, so the clock trunk and the segment buses can
+       reach the lower band only through a gap of the table row.
+     - medium
+     - The trunk is named: it drops once, through the gap between the inner
+       and middle offset tables. Only gaps narrower than the two halos are
+       closed, and every branch and leaf net stays in one band.
+     - the clock nets across the table row, listed in the reports of the
+       clock tree, routing and ECO stages, and the global-route trial of
+       the new outline (``runs/aspect.rst``)
+   * - 24
+     - The chip's tree and the port budgets are balanced against the
+       block's mean insertion delay at its registers, 3.699 ns at slow and
+       1.525 ns at fast in release 1.2. A shallower top tree can lower it
+       by up to the tile's own 1.39 ns, and a chip balanced to release 1.2
+       would then see its segment inputs and track words move against the
+       clock.
+     - medium
+     - The mean insertion is held within 0.10 ns of release 1.2's by delay
+       cells ahead of the trunk, sized on the global routes. Any other
+       figure is an interface change that the *Integration notes* state.
+     - the insertion table of the *Integration notes* from the release run,
+       and the port budget and clock checks of ``signoff``
+   * - 25
+     - The plan blames the failed clock gathering of release 1.2 on the band
+       height, but keeps the feeder band at 128.52 um while the core
+       narrows by about 85 um. The feeder band loses about 5% of its room,
+       and branches gathered into it would meet the same congestion.
+     - medium
+     - The feeder band's height is decided by a global-route trial of the
+       new outline, with the congestion of both bands read.
+     - the global-route trials in ``runs/aspect.rst``
+   * - 26
+     - The plan's outline figures were taken from release 1.2's die, not its
+       core: the core is 3.681 mm², the cells about 0.35 mm², the lower
+       band 136.08 um and the tile row 2,188.32 um. No target fails, but the
+       clock and multiplexer arguments rested on the wrong figures.
+     - low
+     - The figures are restated as the floorplan stage computes them, with
+       rows and sites rounded.
+     - the floorplan stage log of the release run and the outline in the
+       *Integration notes*

@@ -955,3 +955,83 @@ calibration table, are fed through the 39 um gap beside it and arrive up to
 misses the target by 31 ps. Delaying the earliest sinks on the extracted
 routes brought the top's registers to 0.363 ns but cost the top's setup
 (``runs/recovery.rst``, section Top closure).
+
+Release 1.3
+-----------
+
+Release 1.3 is the momentum stage of release 1.2 in a new top outline. The
+function, the RTL, the constraints, the benches and the tile stay as released.
+Release 1.2 kept the top's width of release 1.0 while its cell area fell, so
+its outline came out 1.71:1. The floorplan now derives the width from the
+die's aspect of 1.6 and the height from the core area at 52%, and the band
+height that this gives back goes to the output stage and the clock tree.
+
+=====================  ========================================================
+Change                 What it does
+=====================  ========================================================
+outline                width from the aspect ratio, height from the area, with
+                       the tile row and the north row of buffers and pin gaps
+                       as the least width
+north pin gaps         each sized from its own pins at two Metal4 tracks and
+                       6 um at each end: 78.24 um west, 62.88 um east
+pin order              release 1.2's on every edge, placed from
+                       ``flow/pt_top_pins.txt`` and checked on the final DEF
+table row              the outer offset table 120 um west of the calibration
+                       table, which ends at the core's east edge
+output stage           its own cells held in the lower band at the x positions
+                       of a first placement, with their heights scaled into
+                       the band
+clock tree             every clock net below the trunk kept to one band, the
+                       trunk dropping through the gap between the inner and
+                       middle offset tables, branch buffers moved to the
+                       middle of their loads, each tile behind a buffer of its
+                       own, and the mean insertion held at release 1.2's
+ECO hold margin        0.16 ns, so that the SRAM address ports keep 0.05 ns
+                       once the repaired nets are routed
+=====================  ========================================================
+
+Floorplan
+~~~~~~~~~
+
+The table row keeps the inner and middle offset tables under their buffers.
+The gap between them, under the west pin group, is 364.80 um wide and carries
+the clock trunk and the west tiles' nets between the bands. The outer offset
+table stands 120 um west of the calibration table. Closed up to it, as the
+plan had them, the two tables left the east tiles' nets no way between the
+bands east of the middle table, and the global route of the first trial
+overflowed 1,395 times on Metal4 over them. The feeder band keeps release
+1.2's 128.52 um, because the same trial showed it the less crowded band, so
+the lower band takes all the height that the narrower core gives back.
+
+The output stage's own cells (those named ``u_output``) are placed twice. A
+first global placement gives their places; their heights, outliers aside,
+are then scaled into the lower band, and they are held there through the
+final global placement. Spreading them evenly in a box beside the east pins
+took their grouping apart, and the global routes grew by a fifth and
+overflowed (``runs/aspect.rst``).
+
+Clock
+~~~~~
+
+The tree builder builds the top's trees as before (section Clock). The flow
+then works on them in ``flow/clock_bands.tcl``:
+
+1. Each clock buffer with two or more loads moves to the middle of its loads,
+   from the leaves up, and each chain of single-load buffers is spread evenly
+   between its driver and its end. The builder had left the branch buffers of
+   the lower band's east end at the foot of the trunk gap, up to 1.9 mm from
+   their loads.
+2. Every clock net below the port is kept to one band, the deepest nets
+   first. A buffer or clock gate whose loads lie on both sides of the table
+   row gets a copy in the other band for those loads, midway between it and
+   them. Its input net then has loads on both sides, and its own driver is
+   copied in turn, so that only the port's net crosses the row.
+3. The port's net feeds two trunk buffers: one in the feeder band under the
+   pin, and one at the foot of the gap between the inner and middle offset
+   tables, for the lower band and the tiles.
+4. Each tile's clock pin gets a ``sg13g2_buf_8`` of its own, and the balance
+   step of section Clock puts the tile's delay cells in front of it.
+5. After the balance on the global routes, delay cells ahead of the trunk
+   bring the mean insertion at the top's registers to release 1.2's 3.699 ns
+   plus 0.10 ns, the amount by which the global routes read it above the
+   extracted figure in release 1.2's run.

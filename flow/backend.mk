@@ -77,7 +77,7 @@ TOP_GDS_INPUTS := $(TILE)/6_final.gds $(sort $(wildcard $(PDK_ROOT)/ihp-sg13g2/l
 .PHONY: stitch-top cts-top route-top eco-top final-top gds-top signoff-top
 
 # Port registers held at their pins through placement
-$(TOP)/6_place.sum: flow/pin_registers.tcl
+$(TOP)/6_place.sum: flow/pin_registers.tcl flow/floorplan_pt_top.tcl
 
 # Scan chains through the tiles' own chains
 $(TOP)/7_stitch.sum: $(TOP)/6_place.odb flow/stitch.tcl $(TOP_STAGE_INPUTS) FORCE
@@ -87,14 +87,14 @@ $(TOP)/7_stitch.odb: $(TOP)/7_stitch.sum
 	$(call openroad_stage,pt_top,flow/stitch.tcl,6_place)
 
 # Clock trees balanced against the tiles' own insertion delay, and timing repair
-$(TOP)/8_cts.sum: $(TOP)/7_stitch.odb flow/cts_pt_top.tcl flow/clock_sizing.tcl $(BACKEND) $(TOP_STAGE_INPUTS) FORCE
+$(TOP)/8_cts.sum: $(TOP)/7_stitch.odb flow/cts_pt_top.tcl flow/clock_sizing.tcl flow/clock_bands.tcl $(BACKEND) $(TOP_STAGE_INPUTS) FORCE
 	$(stamp)
 
 $(TOP)/8_cts.odb: $(TOP)/8_cts.sum
 	$(call openroad_stage,pt_top,flow/cts_pt_top.tcl,7_stitch)
 
 # Global and detailed routing
-$(TOP)/9_route.sum: $(TOP)/8_cts.odb flow/route_pt_top.tcl flow/clock_sizing.tcl $(BACKEND) $(TOP_STAGE_INPUTS) FORCE
+$(TOP)/9_route.sum: $(TOP)/8_cts.odb flow/route_pt_top.tcl flow/clock_sizing.tcl flow/clock_bands.tcl $(BACKEND) $(TOP_STAGE_INPUTS) FORCE
 	$(stamp)
 
 $(TOP)/9_route.odb: $(TOP)/9_route.sum

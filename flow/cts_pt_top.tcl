@@ -53,10 +53,18 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clust
   -distance_between_buffers 100 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -repair_clock_nets \
   -dont_use_dummy_load
 
-# No clock net drives more than the Liberty fanout
+# Keep each clock net to one band and to the Liberty fanout
 source flow/clock_sizing.tcl
+source flow/clock_bands.tcl
 set_propagated_clock [all_clocks]
-set gathered [list [split_wide_clock_nets 8]]
+set gathered [list [center_clock_buffers clk_core]]
+if {$clock_bands ne "none"} {
+  lappend gathered [split_clock_bands clk_core 8 $clock_bands] [center_clock_buffers clk_core]
+}
+lappend gathered [split_wide_clock_nets 8]
+if {$clock_bands eq "all"} {
+  lappend gathered [build_clock_trunk clk_core $trunk_gap]
+}
 puts [join $gathered \n]
 
 # Whether a clock net reaches the core clock port through buffers alone, with no clock
@@ -150,6 +158,11 @@ dict for {sram pins} $sram_pins {
     [expr {$distance / 1000.0}]]
 }
 
+# Keep the SRAMs' clock buffers to their band too
+if {$clock_bands ne "none"} {
+  lappend gathered [split_clock_bands clk_core 8 $clock_bands]
+}
+
 # Size the trees by level and balance their branches: the registers behind each clock
 # gate, the ungated registers at the root of the register tree, each SRAM, and each
 # tile, whose registers lie behind its clock pin by the mean insertion delay of its own
@@ -161,7 +174,7 @@ lappend sizing {*}[balance_leaves 0.015 6]
 lappend sizing [balance_leaf_ends 0.015]
 lappend sizing {*}[balance_leaves 0.015 3]
 lappend sizing {*}[repair_clock_slews 0.20 4]
-lappend sizing {*}[balance_branches 0.03 12 [top_clock_blocks] [register_root_pins]]
+lappend sizing {*}[balance_branches 0.03 12 [band_clock_blocks] [band_register_root_pins]]
 puts [join $sizing \n]
 
 # Reread the constraints on the built tree, so that the port budgets count from the
@@ -187,7 +200,7 @@ check_constraints
 report_stage 8_cts
 add_to_report 8_cts [concat {{} {tree as built}} $gathered $tree_built {{} {tree sizing}} $sizing {{} {before repair}} \
   $before {{} {after repair}} [corner_slacks] {{}} [clock_arrivals clk_core] [clock_arrivals clk_reg] {{}} \
-  [macro_arrivals] {{} {clock cells}} [clock_cell_counts] {{} {branches at slow}} [branch_table]]
+  [macro_arrivals] {{}} [clock_band_crossings] {{} {clock cells}} [clock_cell_counts] {{} {branches at slow}} [branch_table]]
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} \
   -digits 3 -scenes slow > $out/8_cts_paths.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} \

@@ -190,5 +190,60 @@ proc pin_sram_cells {halo} {
     }
   }
   puts "SRAM pins: $buffers input buffers and $registers capture registers held at their pins"
+  if {[info exists ::output_stage_cells]} {
+    lappend held {*}[pin_output_stage $::output_stage_cells]
+  }
   return $held
+}
+
+# Output stage band. A first global placement gives the output stage's own cells their
+# places. Their heights, outliers aside, are then scaled into the lower band between the
+# table row and the tiles, where the calibration table's pins and the track pins face
+# them, and the cells are held there through the final global placement, so that the
+# output stage's multiplexers and clock branches stay in one band.
+proc pin_output_stage {pattern} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set margin 5000
+  set south [$core yMin]
+  set north [$core yMax]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[string match *u_offsets.u_macro [$inst getName]]} {
+      set north [expr {min($north, [$box yMin] - [[$inst getHalo] yMin] - $margin)}]
+    } elseif {[[$inst getMaster] getName] eq "pt_tile"} {
+      set south [expr {max($south, [$box yMax] + [[$inst getHalo] yMax] + $margin)}]
+    }
+  }
+
+  # Places from a first placement
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]] && ![[$inst getMaster] isBlock]
+        && [$inst getPlacementStatus] ni {FIRM FIXED LOCKED}} {
+      lappend cells $inst
+    }
+  }
+  global_placement -timing_driven -routability_driven -density $::place_density
+
+  # Scale the heights into the band, on whole rows
+  set ys [lsort -integer [lmap inst $cells {lindex [$inst getLocation] 1}]]
+  set count [llength $cells]
+  set y0 [lindex $ys [expr {$count / 50}]]
+  set y1 [lindex $ys [expr {$count - 1 - $count / 50}]]
+  set row_height 3780
+  set moved 0
+  foreach inst $cells {
+    lassign [$inst getLocation] x y
+    set scaled [expr {$south + double(min(max($y, $y0), $y1) - $y0) / max($y1 - $y0, 1) * ($north - $south - $row_height)}]
+    set row [expr {round(($scaled - [$core yMin]) / $row_height)}]
+    $inst setLocation $x [expr {[$core yMin] + $row * $row_height}]
+    $inst setPlacementStatus FIRM
+    if {$y > $north} {
+      incr moved
+    }
+  }
+  puts [format "Output stage: %d cells held in the lower band, %.0f to %.0f um, scaled from %.0f to %.0f um, %d from above it" \
+    $count [expr {$south / 1000.0}] [expr {$north / 1000.0}] [expr {$y0 / 1000.0}] [expr {$y1 / 1000.0}] $moved]
+  return $cells
 }

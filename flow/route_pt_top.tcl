@@ -73,11 +73,16 @@ puts [join $at_global \n]
 # branch's median again, and the branches are brought to one mean by cells at their
 # clock pins, each round routed again incrementally before it is measured.
 source flow/clock_sizing.tcl
+source flow/clock_bands.tcl
 set ::clock_parasitics global_routing
 set branches_at_global [branch_table]
 global_route -start_incremental
 set balance_at_global [list {*}[balance_leaves 0.015 3] [balance_leaf_ends 0.015 clock_route_leaf] \
-  {*}[balance_branches 0.03 6 [top_clock_blocks] [register_root_pins] clock_balance_route]]
+  {*}[balance_branches 0.03 6 [band_clock_blocks] [band_register_root_pins] clock_balance_route]]
+
+# Hold the mean insertion at release 1.2's figure by delay cells ahead of the trunk
+lappend balance_at_global {*}[trim_clock_insertion clk_core \
+  [expr {$clock_insertion_target + $clock_insertion_offset}] 0.05]
 detailed_placement
 global_route -end_incremental
 

@@ -28,13 +28,26 @@ set pin_layer Metal4
 set upper_track_layers {TopMetal1 TopMetal2}
 
 # Macro plan, west to east along the north edge and south to north up the core. The
-# north pins sit in the two gaps between the alignment buffers, and the calibration
-# table needs the east end beyond the outer buffer.
+# north pins sit in the two gaps between the alignment buffers, each sized for its pins at
+# two Metal4 tracks apart.
+set die_aspect 1.6
 set tile_channel 29.76
 set west_end 30.24
-set north_pin_gap 100.32
-set east_end 170.40
+set east_end 30.24
+set north_pin_groups {
+  west {clk_core rst_core_n scan_* reg_wdata*}
+  east {clk_reg rst_reg_n reg_req reg_we reg_addr* reg_ack reg_rdata*}
+}
+set pin_tracks 2
+set pin_gap_margin 6.0
+set pin_list flow/pt_top_pins.txt
+
+# The feeder band keeps release 1.2's height, since the global-route trial of the outline
+# found it the less crowded band. The outer offset table stands 120 um west of the
+# calibration table: closed up to it, the east tiles' nets had no way between the bands
+# east of the middle table, and Metal4 overflowed there.
 set feeder_band 128.52
+set outer_table_gap 120.0
 set sram_halo 10.08
 set tile_halo 5.04
 set macro_facing {*u_buffer* south *u_offsets* north *u_cal* south u_tile* north}
@@ -49,7 +62,19 @@ set sram_strap_pitch 20.00
 # Placement
 set place_density 0.65
 set pinned_ports {seg_* trk_*}
+set output_stage_cells u_output.*
 set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Clock tree. Clock nets are kept to one band (none, leaves or all), and the trunk drops
+# through the gap of the table row between the inner and middle offset tables.
+set clock_bands all
+set trunk_gap {gen_feeder\\[0\\].u_feeder.u_offsets.u_macro gen_feeder\\[1\\].u_feeder.u_offsets.u_macro}
+
+# Mean clk_core insertion at the top's registers at slow, which the chip's tree and the port
+# budgets are balanced against (release 1.2), and how far the global routes read it above
+# the extracted figure (release 1.2's run: 3.801 against 3.699 ns)
+set clock_insertion_target 3.699
+set clock_insertion_offset 0.10
 
 # Routing. Global routing overflowed for minutes with the placement's adjustments and
 # routed at once with 0.45 on Metal2 and 0.35 on Metal3. On the smaller core of release

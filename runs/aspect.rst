@@ -1,0 +1,88 @@
+Release 1.3: the top at the specification's aspect
+==================================================
+
+Release 1.3 builds the top in an outline at the specification's aspect ratio
+and uses the band height that this gives back against the two timing misses of
+release 1.2 (*Specification*, section Release 1.3). The tile's build inputs
+are unchanged, so it rebuilds to release 1.2's figures. This record covers
+the development runs of the top, each on the routed tile of release 1.2's
+release build, with the top's stages run one by one at 6 or 7 threads, and
+the release run.
+
+Outline
+-------
+
+The floorplan now takes the core area from the cells and SRAMs at 52% plus the
+tile row, and the width from the die's aspect of 1.6, with the height from the
+area. Each north pin gap is sized from its own pins at two Metal4 tracks a pin
+and 6 um at each end, and the pins are placed in release 1.2's order from
+``flow/pt_top_pins.txt``. The floorplan stage printed::
+
+   Cells 350722 um2 and SRAMs 486754 um2 outside a tile row of 2178 x 941 um, core area 3671711 um2
+   Core 2426.40 x 1515.78 um, die 2445.60 x 1530.90 um
+
+``scripts/check_floorplan.tcl`` then read the placed top as::
+
+   PASS aspect             1.597 (die 2445.6 x 1530.9 um), target 1.60 within 5%
+   PASS pin sides          254 pins, 0 misplaced
+
+The west group's gap is 78.24 um and the east group's 62.88 um, against
+100.32 um each before. The inner and middle offset tables stay under their
+buffers, which leaves a gap of 364.80 um between them under the west pin
+group. The clock trunk drops through that gap.
+
+Global-route trials
+-------------------
+
+Each trial routed the placed top globally with the route stage's adjustments
+(Metal2 0.32, Metal3 0.22, Metal4 0.10, Metal5 0.05), on the stitched
+database unless noted. The congestion report of each was summed by region.
+
+=====  ==========================================  ==============  ==========  ==========
+Trial  Floorplan and output stage                  Overflow        Extra       Wire
+                                                                   iterations  length (m)
+=====  ==========================================  ==============  ==========  ==========
+1.2    release 1.2's placement                     0               10          2.39
+1      feeder band 143.64 um, outer offset table   1,883 after 3   stopped     3.50 [#]_
+       closed up to the calibration table, output  (Metal4 1,395)
+       stage spread evenly by rank in the lower
+       band east of the middle table
+2      feeder band 128.52 um, 120 um between the   578 after 3,    17          2.92
+       outer offset table and the calibration      0 after 17
+       table, output stage as in 1
+4      as 2, output stage's first placement        --              over 22,    --
+       scaled into the same box                                    stopped
+5      as 2, output stage's first placement        0               6           2.28
+       scaled in height into the whole lower band
+=====  ==========================================  ==============  ==========  ==========
+
+.. [#] On the clock tree database of that placement.
+
+In trial 1, 1,717 of the 1,883 overflows were vertical, at x = 1,600 to
+2,436 um and y = 1,100 to 1,225 um, over the outer offset table and the
+calibration table. Closed up to each other, those two tables left the nets
+between the bands of the east tiles no way through east of the middle table
+(the holding registers' ``burst_next``, ``table_read_data`` and the gated
+clocks of ``gen_holding[3]`` had most of them). The feeder band itself
+showed little congestion (15 horizontal overflows above the table row), so
+its four extra rows went back to the lower band, and the outer offset table
+now stands 120 um west of the calibration table.
+
+In trial 2 the overflow left was horizontal, on Metal3 along the SRAMs' pin
+edges (y = 1,225 to 1,250 um and 1,375 to 1,400 um), and global routing
+removed it in 17 extra iterations. The wire length, though, was 22% over
+release 1.2's, and the route stage's global route of the clock tree database
+needed 29 extra iterations and then failed in its repair::
+
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+Spreading the output stage's registers evenly by rank had taken their
+grouping apart. Scaling the first placement into the same box (trial 4) did
+not converge either. The output stage now keeps the x positions of its first
+placement and has only its heights scaled into the lower band (trial 5):
+249 of its 1,094 cells had stood above the band. The wire length is then
+5% under release 1.2's.
+
+The output stage therefore has the lower band as its region, at its own x
+positions, rather than a box beside the east pins. The calibration table's
+pins and the track pins face it as planned.
