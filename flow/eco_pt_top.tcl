@@ -119,9 +119,11 @@ puts "[dict size $upsized] clock buffers upsized"
 # Repair setup, then hold at both corners. The setup margin is 0.3 ns because a margin
 # of 0.1 ns left the top 0.041 ns at sign-off, under the target of 0.20 ns. The hold
 # margin is 0.16 ns because 0.1 ns left an SRAM address port at 0.021 ns at sign-off once
-# the repaired nets were routed, under the target of 0.05 ns.
+# the repaired nets were routed, under the target of 0.05 ns. Hold repair keeps 0.3 ns of
+# setup on the paths it delays: without that, two delay cells on a segment input left it
+# 0.005 ns of setup.
 repair_timing -setup -setup_margin 0.3 -repair_tns 100
-repair_timing -hold -hold_margin 0.16
+repair_timing -hold -hold_margin 0.16 -setup_margin 0.3
 
 # Take out the buffers that drive nothing. Their input nets are routed again.
 set unloaded_inputs [dict create]

@@ -86,3 +86,54 @@ placement and has only its heights scaled into the lower band (trial 5):
 The output stage therefore has the lower band as its region, at its own x
 positions, rather than a box beside the east pins. The calibration table's
 pins and the track pins face it as planned.
+
+Clock tree
+----------
+
+The top's tree builder works as in release 1.2. The development runs then
+tried three ways of keeping its nets to one band (``clock_bands`` in
+``flow/settings_pt_top.tcl``):
+
+- ``none``: the tree as built, split only where a net has more than 8 loads.
+- ``leaves``: only nets that drive registers alone are split by band.
+- ``all``: every net below the port is split by band, from the leaves up,
+  and the port feeds a trunk buffer in each band.
+
+On trial 2's placement, ``leaves`` copied 8 buffers and left 31 nets across
+the table row, against 39 with ``none``; its figures at clock tree repair were
+those of ``none``. ``all`` left 3 to 11 nets across, most of them cells that
+legalizing had moved across a gap of the row, until the copies for the upper
+band were placed above the row rather than in its gaps.
+
+The first ``all`` run delayed only the lower half of the ungated registers.
+The balance step delays the register tree at the input pins of its root, and
+the copies of the root's driver were not found among them once their own
+input nets had been copied too; the lower registers came 0.8 ns late and the
+clock spread was 0.745 ns. The copies' nets now take their original's name
+with ``_upper`` or ``_lower``, and the balance step finds them by name.
+
+On trial 5's placement both ``none`` and ``all`` spread by 0.95 ns at clock
+tree repair. The tree builder had placed the branch buffers of the lower
+band's east end at the foot of the trunk gap::
+
+   clknet_5_23_0_clk_core_regs              sg13g2_buf_16    at   667  1120 loads  5 farthest  1914 um
+
+and their leaves, under the calibration table, came 1.2 ns late. Each buffer
+with two or more loads is now moved to the middle of its loads, from the
+leaves up, and chains of single-load buffers are spread between their ends.
+That moved 406 buffers, by up to 1,847 um, and no clock net was left over
+500 um long but the trunk's.
+
+=====================================  ========  ========  =========  =========
+Run (trial 5's placement)              Spread at  Mean at   Nets       Mean at
+                                       repair     repair    across     global
+                                       (ns)       (ns)      the row    route (ns)
+=====================================  ========  ========  =========  =========
+``none``                               0.967     3.878     75         4.249
+``all``                                0.954     3.545     30         3.716
+``all``, buffers moved to their loads  0.412     3.518     7          3.683
+=====================================  ========  ========  =========  =========
+
+Spread and mean are those of the top's registers at slow on placement
+estimates, after the repair at the clock tree stage; the last column is after
+the balance on the global routes.
