@@ -9,20 +9,20 @@ below a programmed threshold for its superlayer is dropped at the input. Four
 instances of the triplet tile ``pt_tile`` are placed inside it and need no
 action from you.
 
-These notes are for release 1.2 and list what the chip must provide and what
+These notes are for release 1.3 and list what the chip must provide and what
 it can rely on. The ports, word formats, cycle timing and register map are
 defined in the document *Interface*, and the design is described in the
-*Momentum stage specification*. Release 1.2 has the function of release 1.1,
-and the segment quality cut is part of its design. Release 1.1 made the cut
-as an ECO on the routed top of release 1.0, and release 1.2 is built again
-as a whole from its RTL.
+*Momentum stage specification*. Release 1.3 has the function and RTL of
+release 1.2, in which the segment quality cut is part of the design. Release
+1.1 made the cut as an ECO on the routed top of release 1.0, and releases 1.2
+and 1.3 are built as a whole from the RTL.
 
-The ports keep their names, edges and layers, and the timing budgets are
-those of release 1.1. The outline is new. Each level is sized from its own
-cell area at the starting utilization, and release 1.2 has fewer cells, so
-the top's die is 2,529.12 x 1,481.76 um against 2,529.12 x 1,546.02 um in
-release 1.1, and the pins moved with the edges. Take the LEF view of release
-1.2. `Floorplan`_ lists what moved.
+The ports keep their names, edges, layers and order, and the timing budgets
+are those of release 1.1. The top's outline is new: release 1.3 derives its
+width from the specification's aspect ratio, so the die is
+2,445.60 x 1,530.90 um against 2,529.12 x 1,481.76 um in release 1.2, and the
+pins moved with the edges. The tile is unchanged. Take the LEF view of release
+1.3. `Floorplan`_ lists what moved.
 
 Ports and timing budgets
 ------------------------
@@ -211,77 +211,63 @@ segment.
 Floorplan
 ---------
 
-The block was built as below in the release run of release 1.2. The
-*Momentum stage specification*, section Floorplan, gives the positions of the
-macros and the keep-outs.
+The block was built as below in the release run of release 1.3. The
+*Momentum stage specification*, section Floorplan and section Release 1.3,
+gives the positions of the macros and the keep-outs.
 
 =====================  =======================================================
 Item                   As built
 =====================  =======================================================
-die                    2,529.12 x 1,481.76 um (1.71:1), with the core of
-                       2,509.92 x 1,466.64 um at (9.60, 7.56)
-segment pins           west edge, Metal3, y = 1,213.80 to 1,323.84 um
-track pins             east edge, Metal3, y = 954.24 to 981.12 um
-west group             north edge, Metal4, x = 775.68 to 840.96 um:
+die                    2,445.60 x 1,530.90 um (1.60:1), with the core of
+                       2,426.40 x 1,515.78 um at (9.60, 7.56)
+segment pins           west edge, Metal3, y = 1,277.22 to 1,359.54 um
+track pins             east edge, Metal3, y = 958.44 to 1,119.72 um
+west group             north edge, Metal4, x = 749.76 to 815.04 um:
                        ``clk_core``, ``rst_core_n``, ``scan_*`` and
                        ``reg_wdata``
-east group             north edge, Metal4, x = 1,548.48 to 1,598.40 um:
+east group             north edge, Metal4, x = 1,531.20 to 1,581.12 um:
                        ``clk_reg``, ``rst_reg_n`` and the rest of ``reg_*``
 south edge             no pins
 signal routing         Metal2 to Metal5
 power grid             Metal1 rails, TopMetal1 and TopMetal2, Metal5 over the
                        SRAMs
 supply pins            ``VDD`` and ``VSS``, TopMetal2 straps 2.20 um wide
-                       across the core (x = 9.60 to 2,519.52 um), 19 of
-                       ``VDD`` and 20 of ``VSS``, each supply every 75.60 um
+                       across the core (x = 9.60 to 2,436.00 um), 20 of each,
+                       each supply every 75.60 um
 =====================  =======================================================
 
-The lowest ``VSS`` strap is at y = 21.16 um, the top ``VSS`` strap at
-y = 1,457.56 um and the top ``VDD`` strap 37.80 um below it. The north pins
-are 0.96 um apart within each group. The plan was a core of about
-2,520 x 1,560 um, with the same pin edges and layers. The LEF view under
-`Hand-off views`_ holds the outline, the pins and the obstructions.
+The lowest ``VSS`` strap is at y = 21.16 um and the top one at
+y = 1,457.56 um; the ``VDD`` straps run from y = 58.96 to 1,495.36 um. The
+pins of each edge are spread evenly over its range, at least two tracks
+apart. The LEF view under `Hand-off views`_ holds the outline, the pins and
+the obstructions.
 
-Release 1.2 keeps the pin names, edges and layers of release 1.1, the
-arrangement and orientation of the macros and tiles, and the design of the
-power grid. Its tie cells are shared, so both levels have fewer cells, and
-the floorplan sizes each core from its cell area at the specification's
-starting utilization (58% for the tile, 52% for the top). Both dies therefore
-shrank, the top's in height only, and the pins moved with the edges. The
-table below gives what moved, with release 1.1's figures from its final
-databases.
+The pin names, edges, layers and order are the interface from release 1.2
+on. ``flow/pt_top_pins.txt`` lists the order of each edge as release 1.2's
+LEF view gives it, the floorplan places the pins in that order, and
+``scripts/pin_order.py`` checks the final layout against it in
+``make signoff``. Release 1.3 derives the top's width from the aspect ratio,
+so the positions moved with the outline:
 
 ==================  ============================  ============================
-Item                Release 1.1                   Release 1.2
+Item                Release 1.2                   Release 1.3
 ==================  ============================  ============================
-tile die            536.64 x 967.68 um,           522.24 x 941.22 um,
-                    519,296 um2                   491,543 um2
-top die             2,529.12 x 1,546.02 um,       2,529.12 x 1,481.76 um,
-                    3,910,070 um2                 3,747,549 um2
-top core            2,509.92 x 1,530.90 um        2,509.92 x 1,466.64 um
-segment pins        y = 1,278.48 to 1,388.52 um   y = 1,213.80 to 1,323.84 um
-track pins          y = 980.28 to 1,007.16 um     y = 954.24 to 981.12 um
-west group          x = 744.96 to 840.96 um       x = 775.68 to 840.96 um
-east group          x = 1,548.48 to 1,598.40 um   x = 1,548.48 to 1,598.40 um
-supply straps       20 ``VDD`` and 21 ``VSS``,    19 ``VDD`` and 20 ``VSS``,
-                    y = 21.16 to 1,533.16 um      y = 21.16 to 1,457.56 um
+top die             2,529.12 x 1,481.76 um,       2,445.60 x 1,530.90 um,
+                    3,747,549 um2                 3,743,969 um2
+top core            2,509.92 x 1,466.64 um        2,426.40 x 1,515.78 um
+segment pins        y = 1,213.80 to 1,323.84 um   y = 1,277.22 to 1,359.54 um
+track pins          y = 954.24 to 981.12 um       y = 958.44 to 1,119.72 um
+west group          x = 775.68 to 840.96 um       x = 749.76 to 815.04 um
+east group          x = 1,548.48 to 1,598.40 um   x = 1,531.20 to 1,581.12 um
+supply straps       19 ``VDD`` and 20 ``VSS``,    20 ``VDD`` and 20 ``VSS``,
+                    y = 21.16 to 1,457.56 um      y = 21.16 to 1,495.36 um
 ==================  ============================  ============================
 
-Against release 1.1, the north edge is 64.26 um lower, the track pins are
-26.04 um lower, and the segment pins other than the quality bits are 54.60 to
-64.68 um lower. The track pins and the east group on the north edge keep
-their order, and the east group keeps its x positions. The pin order changed
-in two places:
-
-- On the west edge, the quality bits of each stream (``seg_*_data[28:25]``)
-  now sit among the other bits of their stream. Release 1.1 kept them at the
-  north end of the edge, with the unread bits 24, 30 and 31, where release
-  1.0 had placed them as unread inputs.
-- The 69 pins of the west group on the north edge are in a new order, and the
-  group starts 30.72 um further east.
-
-Take every pin position from the LEF view of release 1.2, not from release
-1.1.
+The tile is unchanged. Take every pin position from the LEF view of release
+1.3. Release 1.2 had changed the pin order of release 1.1 in two places: the
+quality bits of each stream (``seg_*_data[28:25]``) moved among the other
+bits of their stream on the west edge, and the 69 pins of the west group on
+the north edge took a new order.
 
 Plan no chip routing over the block, because it uses every layer up to
 TopMetal2. Connect the chip grid to the TopMetal2 supply pins.

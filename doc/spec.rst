@@ -763,9 +763,14 @@ candidate without a triplet, which can take a stale index bit from lane 1 on
 the first result cycle. The tile's port shows it, but the output stage reads
 the indices only of a candidate with a triplet. ``tile_outer_match`` proves
 the tile's candidates equal once the indices of candidates without a triplet
-are cleared, and ``output_index_mask`` proves that the output stage gives the
-same ports with those indices cleared. The candidates go to the output stage
-only, so together they cover the top. Without the clearing, the tile miter
+are cleared, and two proofs show that the output stage gives the same ports
+with those indices cleared. ``output_rank_order`` proves, on the whole output
+stage, that while either copy is selecting both hold the same ranks and no two
+ranks are equal. ``output_index_mask`` cuts the rank registers of both copies
+free under that property and proves the ports equal. The property is what
+PDR had to learn about the ranks in the single proof of release 1.2, which
+took from 4 to over 50 minutes; split, the two take under a minute each. The
+candidates go to the output stage only, so together they cover the top. Without the clearing, the tile miter
 fails after 67 core edges, which shows that the tile's port does see the
 mutant.
 
@@ -852,7 +857,11 @@ because each of these only adds reads.
 
 You run a patch against the top bench with ``scripts/mutant_bench.sh PATCH``,
 which applies it to a copy of the RTL under ``build/mutants`` and runs every
-bench run. ``make prove-mutants`` runs the five proofs outside CI. Each
+bench run. ``make prove-mutants`` runs the six proofs outside CI. Each proof
+is stopped at the ``timeout`` of its ``.sby`` (1800 s where none is given),
+with every process of its session, ``yosys-abc`` included, and a proof stopped
+so fails; ``make check-prove-script`` shows it on ``output_rank_order`` at a
+limit of 20 s. Each
 of the three mutant miters holds the original and the mutated module side by side,
 with their inputs launched from registers, the core reset held for its
 minimum of four edges and free afterwards, and every register starting at 0. ABC merges the

@@ -137,3 +137,53 @@ Run (trial 5's placement)              Spread at  Mean at   Nets       Mean at
 Spread and mean are those of the top's registers at slow on placement
 estimates, after the repair at the clock tree stage; the last column is after
 the balance on the global routes.
+
+Routed development runs
+-----------------------
+
+Each run below went from the clock tree to the final database on trial 5's
+placement, and was judged by the sign-off checks of timing (``signoff run
+... --only corners,parasitics,slack,clocks,electrical``),
+``scripts/flat_timing.tcl`` and ``scripts/clock_tree.tcl``.
+
+=====  ==============================================  =======  =======  ==========  =========  ==============
+Run    Change                                          Setup    Hold     Flat setup  Flat skew  Mean insertion
+                                                       (top)    (top,    / hold      (ns)       slow / fast
+                                                                fast)                           (ns)
+=====  ==============================================  =======  =======  ==========  =========  ==============
+E      ``all``, buffers as the builder placed them     +0.382   +0.015   +0.379 /    0.523      3.638 / 1.500
+                                                                         +0.056
+G      ``all``, buffers moved to their loads           +0.488   +0.017   +0.404 /    0.463      3.582 / 1.468
+                                                                         +0.017
+H      G, a buffer at each tile's clock pin, insertion +0.005   +0.106   -0.096 /    0.347      3.747 / 1.529
+       trimmed with buffers too, ECO hold margin 0.16                    +0.075
+I      H, ECO hold repair keeping 0.3 ns of setup      +0.321   +0.107   +0.321 /    0.346      3.747 / 1.529
+                                                                         +0.075
+=====  ==============================================  =======  =======  ==========  =========  ==============
+
+Setup and hold of the top are the sign-off figures at slow and fast. In E
+the latest branch was ``u_tile3`` (3.920 ns) and in G ``u_tile1``
+(3.787 ns), each fed by a small balance cell at its clock pin: G's
+``u_tile1`` read 3.699 ns on the global routes and 3.787 ns once extracted,
+while the top's registers fell from a mean of 3.694 to 3.582 ns. With a
+``sg13g2_buf_8`` at each tile's pin, the branch means of H spread by
+0.197 ns and the flat skew met the target. G's worst hold was an SRAM
+address port (``gen_feeder[2].u_feeder.u_buffer.u_macro/B_ADDR[7]``,
+0.021 ns at fast), which the ECO had repaired to its margin of 0.10 ns
+before routing. At a margin of 0.16 ns the ECO put two
+``sg13g2_dlygate4sd3_1`` on a segment input of H
+(``seg_inner_data[1]``), whose setup fell to 0.005 ns, so hold repair now
+keeps 0.3 ns of setup on the paths it delays.
+
+The trim at global route found the mean 0.116 ns under its target of
+3.799 ns in G and no delay cell small enough; it now also tries buffers,
+and in H one ``sg13g2_buf_4`` brought the mean to 3.832 ns, which
+extraction gave as 3.747 ns.
+
+The worst flat path of release 1.2, ``u_output.position[2]`` to
+``u_output.head[26]``, is not among the worst on the new placement: in run I
+the flat setup at slow is +0.321 ns, set by the top's own paths. The
+restructured head multiplexer that was prepared as a fallback (a registered
+one-hot select decoded one edge early, proved equal to the comparator select
+and passing the locked bench, coverage and mutants) was therefore not taken
+into the RTL, which stays as released.

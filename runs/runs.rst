@@ -10,8 +10,12 @@ the slow corner once the ECO is routed and extracted, before and after the
 repair on those routes. Rows ``r12-`` are the development runs of release 1.2,
 whose tile row is its second sign-off run, and its two release runs; rows
 ``c13-`` are the top's closure runs between them, on the first release run's
-placement ("stopped" marks a global route stopped in its extra iterations). A dash marks a figure that the stage
-does not give.
+placement ("stopped" marks a global route stopped in its extra iterations).
+Rows ``a13-`` are the development runs of release 1.3 (``aspect.rst``): its
+global-route trials, whose overflow is after 3 extra iterations for trial 1,
+and its routed top runs, judged by the timing checks of ``signoff`` alone, so
+that their DRC count is not given. A dash marks a figure that the stage does
+not give or that the run did not keep.
 
 ============  =======  ============  ======  ======  ======  ===============  ========  ===  =======  ========================
 Run           Level    Stage         WNS     TNS     Hold    GR / extr.       Overflow  DRC  Area     Record
@@ -63,4 +67,12 @@ c13-trim      pt_top   sign-off      +0.091  0       +0.106  +0.053 / -0.319  0 
 c13-slew      pt_top   ECO           -1.457  -7.907  -0.438  +0.053 / -0.319  0         0    424,308  ``recovery.rst``
 r12-release2  pt_tile  sign-off      +1.259  0       +0.084  --               0         0    288,390  ``recovery.rst``
 r12-release2  pt_top   sign-off      +0.304  0       +0.111  +0.053 / -0.319  0         0    422,187  ``recovery.rst``
+a13-trial1    pt_top   global route  --      --      --      --               1,883     --   407,184  ``aspect.rst``
+a13-trial2    pt_top   global route  --      --      --      --               0         --   377,072  ``aspect.rst``
+a13-trial4    pt_top   global route  --      --      --      --               stopped   --   --       ``aspect.rst``
+a13-trial5    pt_top   global route  --      --      --      --               0         --   --       ``aspect.rst``
+a13-E         pt_top   sign-off      +0.382  0       +0.015  +0.505 / +0.328  0         --   421,298  ``aspect.rst``
+a13-G         pt_top   sign-off      +0.488  0       +0.017  --               0         --   --       ``aspect.rst``
+a13-H         pt_top   sign-off      +0.005  0       +0.106  +0.430 / +0.461  0         --   436,118  ``aspect.rst``
+a13-I         pt_top   sign-off      +0.321  0       +0.107  +0.430 / +0.461  0         --   435,628  ``aspect.rst``
 ============  =======  ============  ======  ======  ======  ===============  ========  ===  =======  ========================
