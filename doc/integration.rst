@@ -84,7 +84,8 @@ Clock          Frequency  Requirement
 =============  =========  ===================================================
 
 Balance the chip's clock tree against the insertion delays below, measured
-from the block's clock pins in the release run. The first column is the mean
+from the block's clock pins in the release run of release 1.3. The first
+column is the mean
 clock arrival at the top's own registers, from which the port budgets count
 (``clock_arrival`` in the sign-off report). The second is the largest offset
 of a port register from that mean (the sign-off ``clocks`` check). The last
@@ -97,22 +98,26 @@ Clock pin     Corner   Mean, top  Port         Min, all   Mean, all  Max, all
                        registers  registers    sinks      sinks      sinks
                        (ns)       within (ns)  (ns)       (ns)       (ns)
 ============  =======  =========  ===========  =========  =========  =========
-``clk_core``  slow     3.699      0.172        3.576      3.713      3.957
-``clk_core``  typical  2.295      0.158        --         --         --
-``clk_core``  fast     1.525      0.145        1.465      1.520      1.727
-``clk_reg``   slow     0.874      0.044        0.844      0.873      0.918
-``clk_reg``   typical  0.538      0.027        --         --         --
-``clk_reg``   fast     0.350      0.016        0.339      0.350      0.366
+``clk_core``  slow     3.748      0.068        3.595      3.774      3.941
+``clk_core``  typical  2.316      0.034        --         --         --
+``clk_core``  fast     1.530      0.037        1.478      1.541      1.611
+``clk_reg``   slow     0.842      0.035        0.808      0.841      0.877
+``clk_reg``   typical  0.519      0.021        --         --         --
+``clk_reg``   fast     0.339      0.012        0.326      0.338      0.350
 ============  =======  =========  ===========  =========  =========  =========
 
-Scan mode gives the same figures. The tiles' registers are clocked from 3.576
-to 3.883 ns at slow, and the top's from 3.577 to 3.957 ns; the latest are
-output-stage and holding registers under the calibration table. The flat skew
-of ``clk_core`` at slow is therefore 0.381 ns over 13,902 sinks, which misses
-the specification's 0.35 ns by 31 ps (0.263 ns at fast). Each tile spreads by
-0.202 ns, one gated branch of the top by up to 0.297 ns
-(``u_output.gen_capture[0].u_capture_gate``) and the branch means of the top
-by 0.171 ns.
+Scan mode gives the same figures. The tiles' registers are clocked from 3.631
+to 3.941 ns at slow, and the top's from 3.595 to 3.883 ns. The flat skew of
+``clk_core`` at slow is therefore 0.346 ns over 13,902 sinks, within the
+specification's 0.35 ns (0.133 ns at fast). Each tile spreads by 0.204 ns,
+one gated branch of the top by up to 0.128 ns and the branch means by
+0.197 ns.
+
+The mean insertion at the top's registers is held within 0.10 ns of release
+1.2's (3.699 ns at slow, 1.525 ns at fast), against which a chip's tree and
+port budgets may already be balanced: it is 0.049 ns later at slow and
+0.005 ns later at fast. The flow trims it on the global routes by delay cells
+ahead of the trunk (*Momentum stage specification*, section Release 1.3).
 
 The *Momentum stage specification*, section Clock, describes the tree, and
 its section Skew budget shares the skew of ``clk_core`` out between the tiles,

@@ -262,3 +262,92 @@ Open items
   the balance steps work around them.
 - The offset-table proof covers one feeder, in functional mode, at the
   feeder and register-block interface (*Specification*, section on mutants).
+
+Release 1.3
+===========
+
+Release 1.3 is release 1.2 with the top in an outline at the specification's
+aspect ratio (*Specification*, section Release 1.3). The RTL, constraints,
+benches and tile are those of release 1.2, and the tile rebuilt to its
+figures. Both levels are signed off, and every target of the release plan is
+met but one: one of the project's own steps failed (the strict antenna deck
+on the top, 200.4 against a ratio of 200), and the hand-off Liberty view of
+the top gives a wrong largest clock latency. Both stand in
+``signoff/pending``.
+``runs/aspect.rst`` records the runs.
+
+Verdicts
+--------
+
+The release run is ``make signoff`` with ``THREADS=8`` from a fresh checkout
+of e522e2e with an empty ``build/`` (65 minutes). Later commits change
+records and documents only.
+
+===========================================  ===========================================
+Run                                          Result
+===========================================  ===========================================
+``signoff run signoff/pt_tile.toml``         SIGNOFF PASS pt_tile: 28 passed
+``signoff run ... --release``, own folder    SIGNOFF PASS pt_tile: 29 passed
+``signoff run signoff/pt_top.toml``          SIGNOFF PASS pt_top: 30 passed
+``signoff run ... --record``, own folder     SIGNOFF PASS pt_top: 30 passed
+``signoff run ... --release``, own folder    SIGNOFF PASS pt_top: 31 passed
+tile bench at every ``LANES``, four-state    pass
+and scan shift simulations, both
+floorplans, pin order, register fanout,
+cell counts, fanout of both levels, flat
+timing, clock tree, output rank, power by
+kind, scan script check, strict antenna
+deck on the tile
+strict antenna deck on the top               fail, 8 markers on 2 gates, cumulative
+                                             ratio 200.4 against 200
+===========================================  ===========================================
+
+The ``--record`` run wrote the top's figures to ``runs/signoff.csv``, which
+the ``--release`` run compares; the tile's figures were unchanged.
+``make prove-mutants`` passed on the release commit, each proof within its
+limit: ``tile_outer_match`` 162 s (limit 900 s), ``output_rank_order`` 40 s
+(600 s), ``output_index_mask`` 9 s (300 s), ``cal_read_enable`` 20 s
+(600 s), ``busy_rule`` 443 s (2,400 s) and ``feeder_read_enable`` 3 s
+(600 s). ``make test`` passed in a fresh clone with an empty ``HOME`` in
+218 s ("ci: 6 passed, 0 failed"), while the release build ran beside it.
+``make handoff`` built the views of both levels and read them back. The
+tile's passed. The top's Liberty views give ``clk_core`` a largest clock tree
+latency (rise) of 2.228 ns at slow against 3.853 ns from the final netlist, so
+the read-back of the top failed on that one figure; the rest agreed
+(``signoff/pending``). ``make check-handoff`` caught all four bad cases, and
+``make density`` found 0 of 2 layouts failed, with nothing that fill cannot
+repair.
+
+Main figures
+------------
+
+===================================  ==========================  ==========================
+Figure                               release 1.2                 release 1.3
+===================================  ==========================  ==========================
+top die                              2,529.12 x 1,481.76 um,     2,445.60 x 1,530.90 um,
+                                     aspect 1.707                aspect 1.597
+top die area                         3,747,549 um2               3,743,969 um2
+mean ``clk_core`` insertion at the   3.699 / 1.525 ns            3.748 / 1.530 ns
+top's registers, slow / fast
+flat ``clk_core`` skew, slow         0.381 ns                    0.346 ns
+setup at slow, tile / top / flat     +1.259 / +0.304 / +0.185    +1.259 / +0.494 / +0.321
+                                     ns                          ns
+hold at fast, tile / top / flat      +0.084 / +0.111 / +0.075    +0.084 / +0.130 / +0.075
+                                     ns                          ns
+block power on the workload          96.12 mW                    96.64 mW
+placed cells, 4 tiles and the top    79,989                      79,986
+nets over a fanout of 8              0                           0
+register fanout, tile / top          21 / 21                     21 / 21
+pin order                            changed from release 1.1    release 1.2's on every edge
+===================================  ==========================  ==========================
+
+Open items
+----------
+
+- The strict antenna deck's two gates on the top and the top's Liberty
+  views' largest clock latency (``signoff/pending``).
+- The tree builder's delay chains at the top remain, now copied into both
+  bands where their loads lie on both sides of the table row; the trim ahead
+  of the trunk works around them.
+- The offset-table proof covers one feeder, in functional mode.
+

@@ -1044,3 +1044,26 @@ then works on them in ``flow/clock_bands.tcl``:
    bring the mean insertion at the top's registers to release 1.2's 3.699 ns
    plus 0.10 ns, the amount by which the global routes read it above the
    extracted figure in release 1.2's run.
+
+The release run of release 1.3 (e522e2e) measured the outline and the skew
+budget's terms as below, at the slow corner on the sign-off extraction
+(``scripts/check_floorplan.tcl``, ``scripts/clock_tree.tcl``).
+
+=====================================  =========  ==========  =========
+Figure                                 Target     9cadeef     e522e2e
+=====================================  =========  ==========  =========
+top core (um)                          --         2,509.92 x  2,426.40 x
+                                                  1,466.64    1,515.78
+top aspect, die                        1.52-1.68  1.707       1.597
+inside one tile                        0.20 ns    0.202 ns    0.204 ns
+inside one gated branch of the top     0.20 ns    0.297 ns    0.128 ns
+ungated registers of the top           0.20 ns    0.380 ns    0.288 ns
+between branch means                   0.06 ns    0.171 ns    0.197 ns
+flat skew, every sink                  0.35 ns    0.381 ns    0.346 ns
+mean insertion, top registers, slow    3.70 ns    3.699 ns    3.748 ns
+=====================================  =========  ==========  =========
+
+The flat skew meets its target, with the terms shared differently from the
+budget: the branches are tighter than planned and their means further apart,
+because the tiles, balanced on the global routes, come out up to 0.11 ns
+apart once extracted (means 3.732 to 3.838 ns).

@@ -187,3 +187,44 @@ restructured head multiplexer that was prepared as a fallback (a registered
 one-hot select decoded one edge early, proved equal to the comparator select
 and passing the locked bench, coverage and mutants) was therefore not taken
 into the RTL, which stays as released.
+
+Release run
+-----------
+
+``make signoff`` with ``THREADS=8`` ran from a fresh checkout of e522e2e
+with an empty ``build/`` from 17:10 to 18:15 (65 minutes). The top's stages
+gave exactly the figures of run I. It ended::
+
+   SIGNOFF PASS pt_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+   SIGNOFF PASS pt_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   pin_order: PASS, every edge of build/pt_top/6_final.def in the order of flow/pt_top_pins.txt
+   cell_counts: PASS, 79986 cells placed in 4 tiles and the top, within 76950 to 85050
+   flat_timing slow: PASS, setup 0.321 ns (at least 0.20), hold 0.267 ns (at least 0.00)
+   flat_timing fast: PASS, setup 1.601 ns (at least 0.00), hold 0.075 ns (at least 0.05)
+   clock_tree func slow: PASS, clk_core skew 0.346 ns over 13902 sinks
+   antenna_strict pt_top: Ant.b_Metal4: 2, worst cumulative ratio 200.4 at (1063.945,1267.02)
+   signoff steps: 1 failed
+
+The failed step is the strict copy of the kit's antenna deck on the top's
+GDS: two gates in the feeder band at a cumulative ratio of 200.4 against 200,
+on Metal4 and every layer above. The flow's ``check_antennas`` found no
+violation, so its antenna repair did not run there. The step stands in
+``signoff/pending``; a fix needs diodes on the nets that come near the
+ratio, and a new release run.
+
+``signoff run signoff/pt_top.toml --record`` on the same build wrote the
+top's figures to ``runs/signoff.csv``, and ``--release`` runs of both levels,
+each in its own folder, followed. ``make prove-mutants`` passed all six
+proofs, each within its limit (``doc/release.rst``).
+
+``make handoff`` built the views of both levels. The tile's read back in
+full. The top's Liberty views give ``clk_core`` a ``max_clock_tree_path``
+rise of 2.228 ns at slow, under their own minimum of 3.478 ns, where the
+final netlist gives 3.853 ns::
+
+   FAIL latency_max    2 figures, largest difference -1.626 ns at clk_core (clk_core), 1 over 0.010 ns
+
+Every setup, hold and clock-to-output figure agreed within 0.001 ns. Release
+1.2's views, written by the same script, gave 3.710 ns. The cause inside the
+model writer was not found in this release; the row stands in
+``signoff/pending``. ``make check-handoff`` caught every bad case.

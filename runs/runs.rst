@@ -14,7 +14,8 @@ placement ("stopped" marks a global route stopped in its extra iterations).
 Rows ``a13-`` are the development runs of release 1.3 (``aspect.rst``): its
 global-route trials, whose overflow is after 3 extra iterations for trial 1,
 and its routed top runs, judged by the timing checks of ``signoff`` alone, so
-that their DRC count is not given. A dash marks a figure that the stage does
+that their DRC count is not given; ``r13-release`` is release 1.3's release
+run. A dash marks a figure that the stage does
 not give or that the run did not keep.
 
 ============  =======  ============  ======  ======  ======  ===============  ========  ===  =======  ========================
@@ -75,4 +76,6 @@ a13-E         pt_top   sign-off      +0.382  0       +0.015  +0.505 / +0.328  0 
 a13-G         pt_top   sign-off      +0.488  0       +0.017  --               0         --   --       ``aspect.rst``
 a13-H         pt_top   sign-off      +0.005  0       +0.106  +0.430 / +0.461  0         --   436,118  ``aspect.rst``
 a13-I         pt_top   sign-off      +0.321  0       +0.107  +0.430 / +0.461  0         --   435,628  ``aspect.rst``
+r13-release   pt_tile  sign-off      +1.259  0       +0.084  --               0         0    288,390  ``aspect.rst``
+r13-release   pt_top   sign-off      +0.494  0       +0.130  +0.430 / +0.461  0         0    435,628  ``aspect.rst``
 ============  =======  ============  ======  ======  ======  ===============  ========  ===  =======  ========================
