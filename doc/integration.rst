@@ -361,9 +361,14 @@ that made them, so it does not rebuild the back end. Build them with
 ``make final-tile`` and ``make final-top`` first. A view is written again only
 when the content of its inputs changes.
 
-In the release run of release 1.2 (9cadeef), both levels are signed off. The
-views and the figures in this section come from ``make handoff`` on that
-run's final databases.
+The figures in this section come from ``make handoff`` on the final
+databases of release 1.2's release run (9cadeef). On release 1.3's release
+run (e522e2e) the tile's views read back in full. The top's Liberty views
+give ``clk_core`` a ``max_clock_tree_path`` rise of 2.228 ns at slow against
+3.853 ns from the final netlist, while every setup, hold and clock-to-output
+figure agrees within 0.001 ns. Until that is mended, take the top's largest
+clock latency from the table under `Clocks and resets`_ (3.941 ns at slow,
+1.611 ns at fast, every sink), not from its Liberty view.
 
 The files below are in the folder of each level, with ``L`` for the level
 (``pt_tile`` or ``pt_top``), ``C`` for the corner (``slow``, ``typ`` or
