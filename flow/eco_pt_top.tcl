@@ -207,6 +207,120 @@ for {set round 0} {$antenna_nets > 0 && $round < 3} {incr round} {
   regexp {Found (\d+) net violations} $antenna_log -> antenna_nets
 }
 
+# Gate pins whose cumulative antenna ratio on some metal layer, as check_antennas
+# counts it, lies within the fraction of a limit of 200 or less, that is where no
+# driver's diffusion protects the gate yet: a list of net, instance, pin, ratio, limit
+# and layer. Every line of the verbose report must be read, or the stage stops.
+proc near_limit_antenna_pins {report fraction} {
+  check_antennas -verbose -report_file $report
+  set file [open $report]
+  set found [dict create]
+  set pins 0
+  set net ""
+  set pin ""
+  set layer ""
+  set ratio ""
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*$} $line]} {
+    } elseif {[regexp {^Net: (\S+)$} $line -> net]} {
+    } elseif {[regexp {^  Pin:\s+(\S+)/(\S+) \(\S+\)$} $line -> inst mterm]} {
+      set pin [list $inst $mterm]
+      incr pins
+    } elseif {[regexp {^    Layer: (\S+)$} $line -> layer]} {
+      set ratio ""
+    } elseif {[regexp {^      Partial area ratio:\s+[-0-9.]+$} $line]} {
+    } elseif {[regexp {^      Cumulative area ratio:\s+([-0-9.]+)$} $line -> ratio]} {
+    } elseif {[regexp {^      Required ratio:\s+([-0-9.]+) \((Gate area|Side area|Cumulative area|Cumulative side area)\)\s*$} \
+      $line -> limit kind]} {
+      if {$kind eq "Cumulative area" && $limit > 0 && $limit <= 200 && $ratio ne "" && $ratio > $fraction * $limit} {
+        set key [list $net {*}$pin]
+        if {![dict exists $found $key] || [lindex [dict get $found $key] 0] < $ratio} {
+          dict set found $key [list $ratio $limit $layer]
+        }
+      }
+    } else {
+      close $file
+      error "near_limit_antenna_pins: unread line in $report: $line"
+    }
+  }
+  close $file
+  if {$pins == 0} {
+    error "near_limit_antenna_pins: no pin in $report"
+  }
+  set result {}
+  dict for {key value} $found {
+    lappend result [concat $key $value]
+  }
+  return $result
+}
+
+# Put a diode beside each gate that check_antennas puts within 10% of the cumulative
+# limit where no driver protects it, and route those nets again. The strict copy of the
+# kit's deck (scripts/antenna_strict.sh) credits only the diodes, and reads the areas
+# about 1% larger than check_antennas: release 1.3's release run found a scan data
+# input at 200.4 against 200 that check_antennas put at 197.95, so no repair had run.
+# Returns the number of diodes placed.
+proc near_limit_diodes {round} {
+  set block [ord::get_db_block]
+  set pins [near_limit_antenna_pins $::out/9_eco_antenna_near_$round.rpt 0.9]
+  if {![llength $pins]} {
+    return 0
+  }
+  global_route -start_incremental
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set diodes {}
+  set nets [dict create]
+  foreach entry $pins {
+    lassign $entry net_name inst_name mterm_name ratio limit layer
+    set inst [$block findInst $inst_name]
+    set net [$block findNet $net_name]
+    if {$inst eq "NULL" || $net eq "NULL"} {
+      error "near_limit_diodes: no instance $inst_name or net $net_name"
+    }
+    set diode [odb::dbInst_create $block $master "near_limit_diode_[incr ::near_limit_count]"]
+    lassign [[$inst findITerm $mterm_name] getAvgXY] found x y
+    $diode setLocation $x [[$inst getBBox] yMin]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    lappend diodes $diode
+    dict set nets $net_name $net
+    puts [format "near-limit diode beside %s/%s, ratio %.2f of %.0f on %s" $inst_name $mterm_name $ratio $limit $layer]
+  }
+  global_connect
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {$inst ni $diodes && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  dict for {name net} $nets {
+    dict set ::touched $name $net
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::out/9_eco_drc.rpt -verbose 1
+  return [llength $diodes]
+}
+set near_limit_count 0
+for {set round 1} {$round <= 2 && [near_limit_diodes $round] > 0} {incr round} {
+  tee -variable antenna_log [list check_antennas -report_file $out/9_eco_antenna.rpt]
+  regexp {Found (\d+) net violations} $antenna_log -> antenna_nets
+  for {set repair 0} {$antenna_nets > 0 && $repair < 3} {incr repair} {
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+    detailed_route -output_drc $out/9_eco_drc.rpt -verbose 1
+    tee -variable antenna_log [list check_antennas -report_file $out/9_eco_antenna.rpt]
+    regexp {Found (\d+) net violations} $antenna_log -> antenna_nets
+  }
+}
+puts "$near_limit_count diodes beside gates near the cumulative antenna limit"
+
 # Nets that drive more than the Liberty fanout of 8, antenna diodes counted
 proc over_fanout_nets {} {
   set found {}
@@ -345,6 +459,7 @@ for {set round 0} {[llength [set over [over_fanout_nets]]] && $round < 2} {incr 
   }
 }
 puts "$fanout_buffers buffers put behind nets over the fanout of 8"
+set near_limit_left [llength [near_limit_antenna_pins $out/9_eco_antenna_near.rpt 0.9]]
 set route_minutes [expr {([clock seconds] - $route_start) / 60.0}]
 set violations [regexp -all -line {^\s*violation type:} [exec cat $out/9_eco_drc.rpt]]
 run_clean check_placement {check_placement -verbose}
@@ -360,8 +475,10 @@ read_corner_spef $out/9_eco_routed.spef
 report_stage 9_eco
 add_to_report 9_eco [concat {{} {extracted before repair}} $before {{} {extracted after repair}} [corner_slacks] \
   [list "" [format "%d instances changed, %d nets routed again, detailed route violations %d,\
-  antenna nets %d before and %d after repair, %d buffers for nets over the fanout of 8, %.1f minutes" \
-  $changed [dict size $touched] $violations $antenna_nets_routed $antenna_nets $fanout_buffers $route_minutes] ""] [clock_arrivals clk_core] [clock_arrivals clk_reg]]
+  antenna nets %d before and %d after repair, %d diodes beside gates within 10%% of the cumulative\
+  antenna limit and %d such gates left, %d buffers for nets over the fanout of 8, %.1f minutes" \
+  $changed [dict size $touched] $violations $antenna_nets_routed $antenna_nets $near_limit_count $near_limit_left \
+  $fanout_buffers $route_minutes] ""] [clock_arrivals clk_core] [clock_arrivals clk_reg]]
 report_check_types -max_slew -max_capacitance -violators >> $out/9_eco.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} \
   -digits 3 -scenes slow > $out/9_eco_paths.rpt

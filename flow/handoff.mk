@@ -135,7 +135,7 @@ check-handoff: $(HANDOFF)/pt_tile/checks.rpt
 	@head -c 1000000 $(HANDOFF)/pt_tile/pt_tile.gds > $(HANDOFF_CASES)/pt_tile.gds
 	@if $(KLAYOUT) -r scripts/handoff_gds.py -rd level=pt_tile -rd gds=$(HANDOFF_CASES)/pt_tile.gds \
 	  -rd def_file=$(TILE)/6_final.def; then echo "not caught"; exit 1; fi
-	@for case in truncated corner; do \
+	@for case in truncated corner latency; do \
 	  mkdir -p $(HANDOFF_CASES)/$$case/views; \
 	  for folder in netlist spef sdc; do ln -s $(abspath $(HANDOFF)/pt_tile/$$folder) $(HANDOFF_CASES)/$$case/$$folder; done; \
 	done
@@ -147,5 +147,11 @@ check-handoff: $(HANDOFF)/pt_tile/checks.rpt
 	@sed -e 's/^library (pt_tile_slow)/library (pt_tile_typ)/' -e 's/nom_temperature *: 125.0/nom_temperature : 25.0/' \
 	  -e 's/nom_voltage *: 1.08/nom_voltage : 1.20/' $(HANDOFF)/pt_tile/views/pt_tile_slow.lib > $(HANDOFF_CASES)/corner/views/pt_tile_typ.lib
 	@if HANDOFF_CORNERS=typ HANDOFF_MODES= scripts/handoff_timing.tcl pt_tile $(HANDOFF_CASES)/corner; then \
+	  echo "not caught"; exit 1; fi
+	@echo "handoff_timing.tcl must fail on a slow view whose largest rise clock latency is the tile pin's alone"
+	@awk '/timing_type : max_clock_tree_path;/ {max = 1} max && /cell_rise\(scalar\)/ {rise = 1} \
+	  rise && /values\("/ {sub(/values\("[-0-9.eE]+"\)/, "values(\"0.5\")"); rise = 0; max = 0; n++} {print} \
+	  END {if (n != 1) exit 1}' $(HANDOFF)/pt_tile/views/pt_tile_slow.lib > $(HANDOFF_CASES)/latency/views/pt_tile_slow.lib
+	@if HANDOFF_CORNERS=slow HANDOFF_MODES= scripts/handoff_timing.tcl pt_tile $(HANDOFF_CASES)/latency; then \
 	  echo "not caught"; exit 1; fi
 	@echo "Every read-back check caught its bad case"
