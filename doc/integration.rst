@@ -98,18 +98,21 @@ Clock pin     Corner   Mean, top  Port         Min, all   Mean, all  Max, all
                        registers  registers    sinks      sinks      sinks
                        (ns)       within (ns)  (ns)       (ns)       (ns)
 ============  =======  =========  ===========  =========  =========  =========
-``clk_core``  slow     3.748      0.068        3.595      3.774      3.941
+``clk_core``  slow     3.748      0.066        3.597      3.774      3.941
 ``clk_core``  typical  2.316      0.034        --         --         --
-``clk_core``  fast     1.530      0.037        1.478      1.541      1.611
-``clk_reg``   slow     0.842      0.035        0.808      0.841      0.877
-``clk_reg``   typical  0.519      0.021        --         --         --
-``clk_reg``   fast     0.339      0.012        0.326      0.338      0.350
+``clk_core``  fast     1.530      0.037        1.478      1.541      1.610
+``clk_reg``   slow     0.857      0.035        0.826      0.857      0.892
+``clk_reg``   typical  0.529      0.021        --         --         --
+``clk_reg``   fast     0.344      0.012        0.332      0.344      0.355
 ============  =======  =========  ===========  =========  =========  =========
 
 Scan mode gives the same figures. The tiles' registers are clocked from 3.631
-to 3.941 ns at slow, and the top's from 3.595 to 3.883 ns. The flat skew of
-``clk_core`` at slow is therefore 0.346 ns over 13,902 sinks, within the
-specification's 0.35 ns (0.133 ns at fast). Each tile spreads by 0.204 ns,
+to 3.941 ns at slow, and the top's from 3.597 to 3.883 ns. The flat skew of
+``clk_core`` at slow is therefore 0.344 ns over 13,902 sinks, within the
+specification's 0.35 ns (0.133 ns at fast). ``clk_reg`` comes 0.016 ns later
+at slow than in release 1.3's first release run (mean 0.841 ns over every
+sink), whose routed top was the same: the only change in between is the ECO
+stage's diode rounds and their routing. Each tile spreads by 0.204 ns,
 one gated branch of the top by up to 0.128 ns and the branch means by
 0.197 ns.
 
@@ -362,13 +365,15 @@ that made them, so it does not rebuild the back end. Build them with
 when the content of its inputs changes.
 
 The figures in this section come from ``make handoff`` on the final
-databases of release 1.2's release run (9cadeef). On release 1.3's release
-run (e522e2e) the tile's views read back in full. The top's Liberty views
-give ``clk_core`` a ``max_clock_tree_path`` rise of 2.228 ns at slow against
-3.853 ns from the final netlist, while every setup, hold and clock-to-output
-figure agrees within 0.001 ns. Until that is mended, take the top's largest
-clock latency from the table under `Clocks and resets`_ (3.941 ns at slow,
-1.611 ns at fast, every sink), not from its Liberty view.
+databases of release 1.3's release run (319002d), where both levels read back
+in full. ``write_timing_model`` writes each clock tree path as the clock delay
+up to the earliest or latest sink, so where that sink is a tile's clock pin
+the tile's own tree is missing: release 1.3's first release run (e522e2e)
+gave the top a largest rise latency of 2.228 ns at slow against 3.853 ns.
+``flow/views.tcl`` therefore sets every clock tree path of a view from
+``report_clock_latency -include_internal_latency`` in the same session,
+keeping a written value that lies within 0.001 ns of it
+(``runs/aspect.rst``, section After the release run).
 
 The files below are in the folder of each level, with ``L`` for the level
 (``pt_tile`` or ``pt_top``), ``C`` for the corner (``slow``, ``typ`` or
@@ -467,33 +472,28 @@ Level     Corner  Clock to output  Clock to output  Least insertion
 pt_tile   slow    -0.003           +0.054           0.000
 pt_tile   typ     -0.003           +0.041           0.000
 pt_tile   fast    -0.003           +0.031           0.000
-pt_top    slow    -0.001           +0.078           -1.391
-pt_top    typ     -0.001           +0.057           -0.874
-pt_top    fast    -0.001           +0.044           -0.600
+pt_top    slow    -0.001           +0.082           0.000
+pt_top    typ     -0.001           +0.059           0.000
+pt_top    fast    -0.001           +0.045           0.000
 ========  ======  ===============  ===============  ================
 
-The last two columns are printed and not judged, because
-``write_timing_model`` does not give these figures. A view holds one clock
-to output, the late one, so the earliest change at an output comes before
-the view says. Allow for that in a hold check at the chip against these
-outputs. In the views of top-final-2, an earlier run of release 1.0, the
-top's least insertion delay was the arrival at the tiles' clock pins, 1.08 ns
-short of its earliest register, which sat in a tile.
-
-At the top, the earliest change comes up to 0.044 ns (fast, at
-``scan_out[4]``) before the view says, and up to 0.078 ns at slow. As in
-top-final-2, the least ``clk_core`` insertion delay of the top's views is the
-arrival at the tiles' clock pins (1.841 ns at slow), while the netlist, which
-times the tiles by their own views, gives 3.232 ns. The difference equals the
-tile's own least insertion delay (1.391 ns at slow, 0.874 ns typical and
-0.600 ns fast). Balance the chip's tree against the figures under `Clocks and
-resets`_, not against the view's ``min_clock_tree_path``.
+The last two columns are printed and not judged. A view holds one clock to
+output, the late one, so the earliest change at an output comes before the
+view says: at the top up to 0.045 ns at fast and 0.082 ns at slow, both at
+``scan_out[14]``. Allow for that in a hold check at the chip against these
+outputs. The least insertion delay of the top's views now includes the
+tiles' own trees, as the netlist's does (3.479 ns rise at slow, where
+``write_timing_model`` wrote 2.088 ns, the arrival at a tile's clock pin).
+Release 1.2's and earlier views gave that arrival: balance a chip built on
+them against the figures under `Clocks and resets`_.
 
 Run ``make check-handoff`` to see each check fail on a bad input. It gives
 the LEF check a tile LEF without the pin ``evt_close``, the GDS check a tile
-stream cut short, and the Liberty check a slow view cut short and the slow
-view relabelled as the typical one.
+stream cut short, and the Liberty check a slow view cut short, the slow view
+relabelled as the typical one and a slow view whose largest rise clock
+latency is set to 0.5 ns.
 
-On the release run's build, all four were caught: the first by its missing
-pin, the second and third by their read errors, and the last by 195 figures
-over 0.010 ns (up to 1.044 ns of clock to output).
+On the release run's build, all five were caught: the first by its missing
+pin, the second and third by their read errors, the fourth by 195 figures
+over 0.010 ns (up to 1.044 ns of clock to output) and the
+last by ``latency_max`` (-1.126 ns).

@@ -269,19 +269,16 @@ Release 1.3
 Release 1.3 is release 1.2 with the top in an outline at the specification's
 aspect ratio (*Specification*, section Release 1.3). The RTL, constraints,
 benches and tile are those of release 1.2, and the tile rebuilt to its
-figures. Both levels are signed off, and every target of the release plan is
-met but one: one of the project's own steps failed (the strict antenna deck
-on the top, 200.4 against a ratio of 200), and the hand-off Liberty view of
-the top gives a wrong largest clock latency. Both stand in
-``signoff/pending``.
-``runs/aspect.rst`` records the runs.
+figures. Both levels are signed off, every one of the project's own steps
+passes, and every target of the release plan is met. ``runs/aspect.rst``
+records the runs.
 
 Verdicts
 --------
 
 The release run is ``make signoff`` with ``THREADS=8`` from a fresh checkout
-of e522e2e with an empty ``build/`` (65 minutes). Later commits change
-records and documents only.
+of 319002d with an empty ``build/`` (74 minutes, with the proofs and a CI run
+beside it). Later commits change records and documents only.
 
 ===========================================  ===========================================
 Run                                          Result
@@ -291,32 +288,41 @@ Run                                          Result
 ``signoff run signoff/pt_top.toml``          SIGNOFF PASS pt_top: 30 passed
 ``signoff run ... --record``, own folder     SIGNOFF PASS pt_top: 30 passed
 ``signoff run ... --release``, own folder    SIGNOFF PASS pt_top: 31 passed
-tile bench at every ``LANES``, four-state    pass
+tile bench at every ``LANES``, four-state    pass (``signoff steps: 0 failed``)
 and scan shift simulations, both
 floorplans, pin order, register fanout,
 cell counts, fanout of both levels, flat
 timing, clock tree, output rank, power by
 kind, scan script check, strict antenna
-deck on the tile
-strict antenna deck on the top               fail, 8 markers on 2 gates, cumulative
-                                             ratio 200.4 against 200
+deck on both levels
+``make handoff``                             both levels built and read back
+``make check-handoff``                       all five bad cases caught
+``make density``                             0 of 2 layouts failed, nothing that
+                                             fill cannot repair
+``make prove-mutants``                       6 proofs passed, each within its limit
+``make test``, fresh clone, empty ``HOME``   "ci: 6 passed, 0 failed", 221 s
 ===========================================  ===========================================
 
 The ``--record`` run wrote the top's figures to ``runs/signoff.csv``, which
-the ``--release`` run compares; the tile's figures were unchanged.
-``make prove-mutants`` passed on the release commit, each proof within its
-limit: ``tile_outer_match`` 162 s (limit 900 s), ``output_rank_order`` 40 s
-(600 s), ``output_index_mask`` 9 s (300 s), ``cal_read_enable`` 20 s
-(600 s), ``busy_rule`` 443 s (2,400 s) and ``feeder_read_enable`` 3 s
-(600 s). ``make test`` passed in a fresh clone with an empty ``HOME`` in
-218 s ("ci: 6 passed, 0 failed"), while the release build ran beside it.
-``make handoff`` built the views of both levels and read them back. The
-tile's passed. The top's Liberty views give ``clk_core`` a largest clock tree
-latency (rise) of 2.228 ns at slow against 3.853 ns from the final netlist, so
-the read-back of the top failed on that one figure; the rest agreed
-(``signoff/pending``). ``make check-handoff`` caught all four bad cases, and
-``make density`` found 0 of 2 layouts failed, with nothing that fill cannot
-repair.
+the ``--release`` run compares; the tile's figures were unchanged. The proofs
+ran on the release commit beside the release run, which slowed them against
+the first release run: ``tile_outer_match`` 404 s (limit 900 s),
+``output_rank_order`` 38 s (600 s), ``output_index_mask`` 11 s (300 s),
+``cal_read_enable`` 19 s (600 s), ``busy_rule`` 819 s (2,400 s) and
+``feeder_read_enable`` 3 s (600 s).
+
+The first release run, of e522e2e (65 minutes), signed off both levels with
+the same figures but two items open. The strict antenna deck found two gates
+of the top at a cumulative ratio of 200.4 against 200, which the flow's
+``check_antennas`` put at 197.95 and therefore did not repair; the ECO stage
+now puts a diode beside every gate within 10% of such a limit (14 on the
+top). The top's Liberty views gave ``clk_core`` a largest rise latency of
+2.228 ns at slow against 3.853 ns in the netlist, because
+``write_timing_model`` writes the delay up to a tile's clock pin without the
+tile's own tree; ``flow/views.tcl`` now sets the clock tree paths from
+``report_clock_latency`` (``runs/aspect.rst``, section After the release
+run). Diodes and views aside, the second run gave the first one's figures
+within 0.002 ns.
 
 Main figures
 ------------
@@ -329,8 +335,8 @@ top die                              2,529.12 x 1,481.76 um,     2,445.60 x 1,53
 top die area                         3,747,549 um2               3,743,969 um2
 mean ``clk_core`` insertion at the   3.699 / 1.525 ns            3.748 / 1.530 ns
 top's registers, slow / fast
-flat ``clk_core`` skew, slow         0.381 ns                    0.346 ns
-setup at slow, tile / top / flat     +1.259 / +0.304 / +0.185    +1.259 / +0.494 / +0.321
+flat ``clk_core`` skew, slow         0.381 ns                    0.344 ns
+setup at slow, tile / top / flat     +1.259 / +0.304 / +0.185    +1.259 / +0.492 / +0.319
                                      ns                          ns
 hold at fast, tile / top / flat      +0.084 / +0.111 / +0.075    +0.084 / +0.130 / +0.075
                                      ns                          ns
@@ -344,8 +350,6 @@ pin order                            changed from release 1.1    release 1.2's o
 Open items
 ----------
 
-- The strict antenna deck's two gates on the top and the top's Liberty
-  views' largest clock latency (``signoff/pending``).
 - The tree builder's delay chains at the top remain, now copied into both
   bands where their loads lie on both sides of the table row; the trim ahead
   of the trunk works around them.

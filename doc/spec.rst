@@ -997,6 +997,13 @@ clock tree             every clock net below the trunk kept to one band, the
                        own, and the mean insertion held at release 1.2's
 ECO hold margin        0.16 ns, so that the SRAM address ports keep 0.05 ns
                        once the repaired nets are routed
+antenna margin         a diode beside every gate that the flow's antenna check
+                       finds within 10% of a cumulative limit that no
+                       driver's diffusion raises, placed and routed in the ECO
+                       stage, so that the strict deck passes
+hand-off views         clock tree paths set from ``report_clock_latency``,
+                       the tiles' own trees included, where
+                       ``write_timing_model`` leaves them out
 =====================  ========================================================
 
 Floorplan
@@ -1045,21 +1052,21 @@ then works on them in ``flow/clock_bands.tcl``:
    plus 0.10 ns, the amount by which the global routes read it above the
    extracted figure in release 1.2's run.
 
-The release run of release 1.3 (e522e2e) measured the outline and the skew
+The release run of release 1.3 (319002d) measured the outline and the skew
 budget's terms as below, at the slow corner on the sign-off extraction
 (``scripts/check_floorplan.tcl``, ``scripts/clock_tree.tcl``).
 
 =====================================  =========  ==========  =========
-Figure                                 Target     9cadeef     e522e2e
+Figure                                 Target     9cadeef     319002d
 =====================================  =========  ==========  =========
 top core (um)                          --         2,509.92 x  2,426.40 x
                                                   1,466.64    1,515.78
 top aspect, die                        1.52-1.68  1.707       1.597
 inside one tile                        0.20 ns    0.202 ns    0.204 ns
 inside one gated branch of the top     0.20 ns    0.297 ns    0.128 ns
-ungated registers of the top           0.20 ns    0.380 ns    0.288 ns
+ungated registers of the top           0.20 ns    0.380 ns    0.265 ns
 between branch means                   0.06 ns    0.171 ns    0.197 ns
-flat skew, every sink                  0.35 ns    0.381 ns    0.346 ns
+flat skew, every sink                  0.35 ns    0.381 ns    0.344 ns
 mean insertion, top registers, slow    3.70 ns    3.699 ns    3.748 ns
 =====================================  =========  ==========  =========
 

@@ -35,5 +35,21 @@ release run both levels pass:
    antenna_strict pt_tile: 0 violations in 31 rules checked, 148 s
    antenna_strict pt_top: 0 violations in 31 rules checked, 564 s
 
+Release 1.3's first release run (e522e2e) failed the script on the top: two
+gate polygons of one scan data input in the feeder band, fed over a long
+Metal3 run, at a cumulative ratio of 200.4 against 200 on Metal4 and every
+layer above::
+
+   antenna_strict pt_top: Ant.b_Metal4: 2, worst cumulative ratio 200.4 at (1063.945,1267.02)
+   antenna_strict pt_top: 8 violations in 39 rules checked, 484 s
+
+The flow's ``check_antennas`` counts that gate at 197.95, just inside the
+limit. Since 319002d the top's ECO stage puts a diode beside every gate that
+``check_antennas`` finds within 10% of a cumulative limit that no driver's
+diffusion raises (``runs/aspect.rst``, section After the release run). On the
+release run of 319002d::
+
+   antenna_strict pt_top: 0 violations in 31 rules checked, 441 s
+
 The density rules of the kit's deck are run by ``make density``, outside
 ``make signoff`` (``runs/density.rst``).

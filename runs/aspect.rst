@@ -228,3 +228,103 @@ Every setup, hold and clock-to-output figure agreed within 0.001 ns. Release
 1.2's views, written by the same script, gave 3.710 ns. The cause inside the
 model writer was not found in this release; the row stands in
 ``signoff/pending``. ``make check-handoff`` caught every bad case.
+
+After the release run
+---------------------
+
+Two items of the release run stood open: the strict antenna deck on the top
+and the top's hand-off latency. Both were fixed in 319002d and tried on a
+copy of the release run's build, so that every stage before the ECO kept its
+content stamp (run J).
+
+Antenna. ``check_antennas -verbose`` on the release run's ECO database put
+13 gate pins within 10% of a cumulative ratio limit of 200, on layers where
+no driver's diffusion is joined yet and the limit is not raised. The worst
+is the gate that the strict deck flagged, the scan data input of
+``gen_feeder[1].u_feeder.offset_entry[17]``, fed over a long Metal3 run from
+``u_output.chi_copy1[164]``::
+
+   Layer: Metal3   Partial area ratio: 155.55   Cumulative area ratio: 166.21   Required ratio: 200.00
+   Layer: Metal4   Partial area ratio:  31.73   Cumulative area ratio: 197.95   Required ratio: 200.00
+   Layer: Metal5   Partial area ratio:   1.80   Cumulative area ratio: 199.75   Required ratio: 12648.00
+
+The strict deck reads the same gate at 200.4, about 1% above the flow's
+count, so the flow passes it and the deck does not. The ECO stage now reads
+that report after its first antenna repair, puts an ``sg13g2_antennanp``
+beside each gate within 10% of such a limit, and routes those nets again; a
+second round takes the gates that the new routes bring near it. The report
+must be read line by line, or the stage stops; a copy with one ``Layer:``
+line changed stops it. Run J placed 13 diodes in the first round and 1 in
+the second; the new routes broke the rule on 2 nets, which the flow's repair
+mended::
+
+   14 diodes beside gates within 10% of the cumulative antenna limit and 0 such gates left, 3 buffers for nets over the fanout of 8, 20.7 minutes
+   antenna_strict pt_top: 0 violations in 31 rules checked, 442 s
+
+Timing of run J, by the timing checks of ``signoff`` and the project's
+scripts: top setup +0.492 ns (run I +0.494), hold +0.130 ns (+0.130), flat
+setup +0.319 ns (+0.321), flat hold +0.075 ns (+0.075), flat ``clk_core``
+skew 0.344 ns (0.346), mean insertion 3.747 / 1.529 ns (unchanged).
+
+Hand-off latency. In the public OpenSTA source of ``write_timing_model``,
+each clock tree path is written from the clock delay up to the earliest or
+latest sink (``makeClkTreePaths`` takes the path's ``delay``), not from its
+latency, which adds a hardened block's own clock tree path. The installed
+OpenROAD's figures fit that reading: the values that were wrong are those of
+a tile's clock pin without the tile's tree (2.228 ns rise, 2.085 ns fall at
+slow), while the values set by a register of the top were right. In release
+1.2 the latest sink was a register of the top; in release 1.3, with a buffer
+at each tile's clock pin, the tiles' registers are the latest. ``flow/views.tcl``
+now sets each clock tree path from ``report_clock_latency
+-include_internal_latency`` in the same session and keeps a value that lies
+within 0.001 ns of it, so the tile's views stay byte for byte as they were
+and the top's stages keep their stamps. On the release run's top::
+
+   clk_core fall min clock tree path: written 2.0848 ns, set to 3.5016 ns
+   clk_core rise max clock tree path: written 2.2277 ns, set to 3.8535 ns
+   PASS latency_max    2 figures, largest difference +0.000 ns at clk_core (clk_core)
+
+``make check-handoff`` has a new case, the tile's slow view with its largest
+rise latency set to 0.5 ns, which the read-back fails
+(``FAIL latency_max ... -1.126``).
+
+Release run of 319002d
+----------------------
+
+``make signoff`` with ``THREADS=8`` ran from a fresh checkout of 319002d
+with an empty ``build/`` from 19:20 to 20:34 (74 minutes, with ``make
+prove-mutants`` and a CI run beside it). The stages up to the routed top gave
+the first release run's databases again (the same routed picture, byte for
+byte), and the ECO and final stages those of run J. It ended::
+
+   SIGNOFF PASS pt_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+   SIGNOFF PASS pt_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   pin_order: PASS, every edge of build/pt_top/6_final.def in the order of flow/pt_top_pins.txt
+   cell_counts: PASS, 79986 cells placed in 4 tiles and the top, within 76950 to 85050
+   flat_timing slow: PASS, setup 0.319 ns (at least 0.20), hold 0.267 ns (at least 0.00)
+   flat_timing fast: PASS, setup 1.601 ns (at least 0.00), hold 0.075 ns (at least 0.05)
+   clock_tree func slow: PASS, clk_core skew 0.344 ns over 13902 sinks
+   antenna_strict pt_top: 0 violations in 31 rules checked, 441 s
+   signoff steps: 0 failed
+
+``signoff run signoff/pt_top.toml --record`` on the same build wrote the
+top's figures to ``runs/signoff.csv`` (top setup +0.492 ns, hold +0.130 ns,
+power 96.64 mW, cell area 435,754 um2), and the ``--release`` runs, each in
+its own folder, ended::
+
+   SIGNOFF PASS pt_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS pt_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+``make handoff`` on that build built the views of both levels and read them
+back (``handoff: both levels built and read back``); the views' clock tree
+paths of the top were set as in run J, the rise minimum at slow too::
+
+   clk_core rise min clock tree path: written 2.0878 ns, set to 3.4786 ns
+   clk_core fall min clock tree path: written 2.0846 ns, set to 3.5013 ns
+   clk_core rise max clock tree path: written 2.2275 ns, set to 3.8533 ns
+
+``make check-handoff`` caught all five bad cases, ``make density`` ended
+``density: 0 of 2 layouts failed`` with nothing that fill cannot repair,
+``make prove-mutants`` on the release commit passed all six proofs within
+their limits, and ``make test`` passed in a fresh clone with an empty
+``HOME`` in 221 s (``ci: 6 passed, 0 failed``).

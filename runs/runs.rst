@@ -14,8 +14,10 @@ placement ("stopped" marks a global route stopped in its extra iterations).
 Rows ``a13-`` are the development runs of release 1.3 (``aspect.rst``): its
 global-route trials, whose overflow is after 3 extra iterations for trial 1,
 and its routed top runs, judged by the timing checks of ``signoff`` alone, so
-that their DRC count is not given; ``r13-release`` is release 1.3's release
-run. A dash marks a figure that the stage does
+that their DRC count is not given (``a13-J`` is the ECO and final stages of
+319002d on the first release run's routed top); ``r13-release`` is release
+1.3's first release run, of e522e2e, and ``r13-release2`` its release run,
+of 319002d. A dash marks a figure that the stage does
 not give or that the run did not keep.
 
 ============  =======  ============  ======  ======  ======  ===============  ========  ===  =======  ========================
@@ -78,4 +80,7 @@ a13-H         pt_top   sign-off      +0.005  0       +0.106  +0.430 / +0.461  0 
 a13-I         pt_top   sign-off      +0.321  0       +0.107  +0.430 / +0.461  0         --   435,628  ``aspect.rst``
 r13-release   pt_tile  sign-off      +1.259  0       +0.084  --               0         0    288,390  ``aspect.rst``
 r13-release   pt_top   sign-off      +0.494  0       +0.130  +0.430 / +0.461  0         0    435,628  ``aspect.rst``
+a13-J         pt_top   sign-off      +0.492  0       +0.130  +0.430 / +0.461  0         --   435,754  ``aspect.rst``
+r13-release2  pt_tile  sign-off      +1.259  0       +0.084  --               0         0    288,390  ``aspect.rst``
+r13-release2  pt_top   sign-off      +0.492  0       +0.130  +0.430 / +0.461  0         0    435,754  ``aspect.rst``
 ============  =======  ============  ======  ======  ======  ===============  ========  ===  =======  ========================

@@ -15,19 +15,19 @@ pt_tile,wire_length_um,573000
 pt_top,bench_event_cycles,32
 pt_top,bench_traffic_from_ns,334432
 pt_top,bench_traffic_to_ns,377333
-pt_top,cell_area_um2,435628
+pt_top,cell_area_um2,435754
 pt_top,core_area_um2,3.67789e+06
 pt_top,die_area_um2,3.74397e+06
 pt_top,excepted_endpoints,332
 pt_top,exceptions,10
-pt_top,hold_slack_ns,0.13026
+pt_top,hold_slack_ns,0.130165
 pt_top,max_delays_ns,47.5
 pt_top,period_ns,7.5
-pt_top,power_mw,96.6389
-pt_top,setup_slack_ns,0.494303
+pt_top,power_mw,96.639
+pt_top,setup_slack_ns,0.491508
 pt_top,synth_cells,16675
 pt_top,timed_endpoints,16608
-pt_top,wire_length_um,2.068e+06
+pt_top,wire_length_um,2.06884e+06
 pt_top_quality_cut,bench_event_cycles,32
 pt_top_quality_cut,bench_traffic_from_ns,334432
 pt_top_quality_cut,bench_traffic_to_ns,377333
