@@ -124,15 +124,15 @@ leaves up, and chains of single-load buffers are spread between their ends.
 That moved 406 buffers, by up to 1,847 um, and no clock net was left over
 500 um long but the trunk's.
 
-=====================================  ========  ========  =========  =========
-Run (trial 5's placement)              Spread at  Mean at   Nets       Mean at
-                                       repair     repair    across     global
-                                       (ns)       (ns)      the row    route (ns)
-=====================================  ========  ========  =========  =========
-``none``                               0.967     3.878     75         4.249
-``all``                                0.954     3.545     30         3.716
-``all``, buffers moved to their loads  0.412     3.518     7          3.683
-=====================================  ========  ========  =========  =========
+=====================================  =========  =========  =========  ==========
+Run (trial 5's placement)              Spread at  Mean at    Nets       Mean at
+                                       repair     repair     across     global
+                                       (ns)       (ns)       the row    route (ns)
+=====================================  =========  =========  =========  ==========
+``none``                               0.967      3.878      75         4.249
+``all``                                0.954      3.545      30         3.716
+``all``, buffers moved to their loads  0.412      3.518      7          3.683
+=====================================  =========  =========  =========  ==========
 
 Spread and mean are those of the top's registers at slow on placement
 estimates, after the repair at the clock tree stage; the last column is after
@@ -155,8 +155,9 @@ E      ``all``, buffers as the builder placed them     +0.382   +0.015   +0.379 
                                                                          +0.056
 G      ``all``, buffers moved to their loads           +0.488   +0.017   +0.404 /    0.463      3.582 / 1.468
                                                                          +0.017
-H      G, a buffer at each tile's clock pin, insertion +0.005   +0.106   -0.096 /    0.347      3.747 / 1.529
-       trimmed with buffers too, ECO hold margin 0.16                    +0.075
+H      G, a buffer at each tile's clock pin,           +0.005   +0.106   -0.096 /    0.347      3.747 / 1.529
+       insertion trimmed with buffers too, ECO hold                      +0.075
+       margin 0.16
 I      H, ECO hold repair keeping 0.3 ns of setup      +0.321   +0.107   +0.321 /    0.346      3.747 / 1.529
                                                                          +0.075
 =====  ==============================================  =======  =======  ==========  =========  ==============

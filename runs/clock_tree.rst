@@ -1,5 +1,5 @@
 Top clock tree: balancing gated branches and tiles
-=================================================
+==================================================
 
 The top's ``clk_core`` tree spread its registers from 2.57 to 3.11 ns at the
 slow corner in the run of commit 649f33b (0.54 ns, 7% of the period), and
