@@ -73,7 +73,7 @@ with the clock buffers' power from the session's own estimate:
 Tree                                   Spread     Buffers       Power
 =====================================  =========  ============  ==========
 every stage ``sg13g2_buf_8`` (1.1)     0.279 ns   758           5.69 mW
-builder with ``buf_8`` root,          0.412 ns   773           4.50 mW
+builder with ``buf_8`` root,           0.412 ns   773           4.50 mW
 ``buf_4`` tree and ``buf_2`` sinks
 ``buf_4`` root, ``buf_2`` elsewhere    0.554 ns   641           3.21 mW
 every leaf ``buf_2``, trunks kept      0.580 ns   758           4.16 mW
