@@ -253,9 +253,10 @@ The strict deck reads the same gate at 200.4, about 1% above the flow's
 count, so the flow passes it and the deck does not. The ECO stage now reads
 that report after its first antenna repair, puts an ``sg13g2_antennanp``
 beside each gate within 10% of such a limit, and routes those nets again; a
-second round takes the gates that the new routes bring near it. The report
-must be read line by line, or the stage stops; a copy with one ``Layer:``
-line changed stops it. Run J placed 13 diodes in the first round and 1 in
+second round takes the gates that the new routes bring near it. Every line
+of the report must be read, or the stage stops: the stage's reading
+procedure, run alone on a copy of the report with one ``Layer:`` line
+changed, stopped on that line. Run J placed 13 diodes in the first round and 1 in
 the second; the new routes broke the rule on 2 nets, which the flow's repair
 mended::
 
