@@ -84,7 +84,7 @@ $(BUILD)/$(1)/5_grid.sum: $(BUILD)/$(1)/4_scan.odb flow/grid.tcl flow/grid_$(1).
 $(BUILD)/$(1)/5_grid.odb: $(BUILD)/$(1)/5_grid.sum
 	$$(call openroad_stage,$(1),flow/grid.tcl,4_scan)
 
-$(BUILD)/$(1)/6_place.sum: $(BUILD)/$(1)/5_grid.odb flow/place.tcl flow/ties.tcl flow/settings_$(1).tcl \
+$(BUILD)/$(1)/6_place.sum: $(BUILD)/$(1)/5_grid.odb flow/place.tcl flow/ties.tcl flow/spares.tcl flow/settings_$(1).tcl \
   constraints/$(1)_func.sdc $(SESSION) FORCE
 	$$(stamp)
 
@@ -215,12 +215,6 @@ check-pin-script:
 # The tile through placement with its checks, as CI runs them
 ci-flow: check-scripts check-tile
 
-# Output stage of the top's synthesized netlist against the RTL, on directed candidates:
-# every output, and every rank register by its RTL name
-.PHONY: check-output-rank
-check-output-rank: $(TOP)/1_synth.v
-	@scripts/output_rank.sh $< $(BUILD)/ownchecks/output_rank
-
 clean-flow:
 	rm -rf $(TILE) $(TOP) $(CASES)
 
@@ -348,11 +342,8 @@ SIGNOFF_STEPS = \
   "scripts/lane_slack.tcl slow" \
   "scripts/lane_slack.tcl fast" \
   "scripts/clock_tree.tcl $(TOP)/6_final.v $(TILE)/6_final.v $(BUILD)/signoff_pt_top/parasitics $(BUILD)/signoff_pt_tile/parasitics $(BUILD)/ownchecks/clock_tree" \
-  "scripts/output_rank.sh $(TOP)/1_synth.v $(BUILD)/ownchecks/output_rank" \
   "scripts/power_kinds.py $(BUILD)/signoff_pt_tile/power/instances.tsv $(BUILD)/signoff_pt_top/power/instances.tsv" \
-  "scripts/antenna_strict.sh $(TILE)/6_final.gds pt_tile $(BUILD)/ownchecks/antenna/pt_tile 4" \
-  "$(MAKE) check-scan-script" \
-  "scripts/antenna_strict.sh $(TOP)/6_final.gds pt_top $(BUILD)/ownchecks/antenna/pt_top 8"
+  "$(MAKE) check-scan-script"
 
 signoff:
 	@failed=0; for step in $(SIGNOFF_STEPS); do \

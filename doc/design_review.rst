@@ -14,7 +14,10 @@ from the review of the plan of release 1.2, the recovery of power, cells and
 clock spread with the quality cut in the RTL (*Momentum stage
 specification*, section Release 1.2). Rows 22 to 26 come from the review of
 the plan of release 1.3, which builds the top in an outline at the
-specification's aspect ratio (section Release 1.3).
+specification's aspect ratio (section Release 1.3). Rows 27 to 33 come from
+the review of the plan of release 1.4, which places spare cells in the base
+layers of both levels and leaves sign-off to ``signoff`` and the project's
+own steps for what it does not measure (section Release 1.4).
 
 Bench runs are named by their ``test`` plusarg. ``E`` is the number of cycles
 per event and ``L`` the tile latency from ``evt_close`` to the first
@@ -301,3 +304,76 @@ candidate, as defined in *Interface*.
        rows and sites rounded.
      - the floorplan stage log of the release run and the outline in the
        *Integration notes*
+   * - 27
+     - The plan gave each spare group one tie-high and one tie-low cell. A
+       group has 32 tied pins (28 gate inputs, 2 flop data inputs and 2
+       flop resets), so every tie cell would drive 12 to 16 pins, over the
+       Liberty fanout of 8, and repair cannot split a ``dont_touch`` tie.
+       The plan's cell count and area per group were low for the same
+       reason.
+     - high
+     - Each group holds four tie cells, three low and one high, with 8 pins
+       each at most: 20 counted cells and about 305 um² a group.
+     - ``scripts/fanout.tcl`` on both final databases, which counts tie
+       nets; ``scripts/spare_check.tcl``; ``scripts/cell_counts.tcl`` with
+       the spares on a line of their own; the utilization of
+       ``scripts/check_floorplan.tcl``
+   * - 28
+     - The plan dropped ``scripts/fanout.tcl`` as a repeat of the
+       ``electrical`` check. That check leaves out nets at a constant value
+       and does not count antenna diodes as loads, so an overloaded tie net
+       (row 27) would pass sign-off with no step failing.
+     - high
+     - ``scripts/fanout.tcl`` stays in ``make signoff`` as the measure of
+       the nets that ``signoff`` leaves out.
+     - ``scripts/fanout.tcl`` in ``make signoff``
+   * - 29
+     - With ``scripts/antenna_strict.sh`` removed, nothing measures whether
+       the 10% antenna margin of the top's ECO stage is enough. Release
+       1.3's first release run signed off while that deck read one gate at
+       200.4 against 200.
+     - medium
+     - Not taken. The ``antenna`` check of ``signoff`` is the sign-off for
+       antennas, and the strict deck was an edited copy of the kit's deck.
+       The margin of 10% covers the 1.2% by which the two counts differed
+       and is stated in the specification. A later metal-only ECO has a
+       sign-off run of its own with the ``antenna`` check.
+     - the ``antenna`` check of ``signoff`` on both levels
+   * - 30
+     - About nine in ten flops are clock gated (2,292 of 2,563 in a tile),
+       and at 26 of the tile's 28 grid points the nearest register is gated.
+       A spare flop clocked like its nearest register would load only in
+       that stage's enabled cycles, so an ECO register that loads every
+       cycle would still need a clock change.
+     - medium
+     - Spare flops are clocked from the ungated root of ``clk_core``, or of
+       ``clk_reg`` where the nearest register is in the register block,
+       before clock tree synthesis, so the tree builder reaches them and the
+       skew target holds with them.
+     - ``scripts/clock_tree.tcl`` (skew over every sink, spares included);
+       ``scripts/spare_check.tcl``; the spare table's clock column
+   * - 31
+     - The plan dropped ``scripts/density.sh`` as a repeat of the ``drc``
+       check, but neither level's configuration sets ``density = true``, so
+       no step would judge the maximum-density rules, which fill cannot
+       repair.
+     - low
+     - Both levels' GDS are filled with the kit's fill script and both
+       configurations set ``density = true``; the project's density step
+       then goes.
+     - the ``drc`` check of ``signoff`` on both filled GDS
+   * - 32
+     - Spare kinds taken from the cell table of the synthesized netlists
+       would lose the scan flop and the antenna diode, since those netlists
+       hold only plain flops and no diodes.
+     - low
+     - The kinds are taken from the final netlists.
+     - the spare table of both levels from the release run
+   * - 33
+     - The plan held the mean insertion to release 1.3's 3.748 ns, while the
+       *Integration notes* give 3.699 / 1.525 ns as the interface since
+       release 1.2. A figure of 3.84 ns would pass the plan and miss the
+       notes by 0.141 ns.
+     - low
+     - The reference stays 3.699 / 1.525 ns.
+     - the insertion table of the *Integration notes* from the release run

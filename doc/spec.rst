@@ -1074,3 +1074,105 @@ The flat skew meets its target, with the terms shared differently from the
 budget: the branches are tighter than planned and their means further apart,
 because the tiles, balanced on the global routes, come out up to 0.11 ns
 apart once extracted (means 3.732 to 3.838 ns).
+
+Release 1.4
+-----------
+
+Release 1.4 is the momentum stage of release 1.3 with spare cells in the base
+layers of both levels, so that a later functional fix can be made as a
+metal-only ECO: new wires and vias on cells that are already placed, with
+every cell, fill cell and diffusion shape of the base unchanged. The
+function, the RTL, the constraints, the benches, the outlines, the pins and
+the clock plan stay as released in 1.3. Sign-off rests on ``signoff`` and on
+the project's own steps for the targets that ``signoff`` does not measure.
+
+Spare cells
+~~~~~~~~~~~
+
+A spare group is a cluster of unused cells from which an ECO takes what it
+needs within a short wire. Every group at both levels holds the same cells:
+
+================================  =====  ======================================
+Cell                              Count  Use in an ECO
+================================  =====  ======================================
+``sg13g2_sdfrbpq_1``              2      a new or moved register, already on
+                                         the clock tree and in a scan chain
+``sg13g2_nand2_1``,               2, 2   decode and gating
+``sg13g2_nor2_1``
+``sg13g2_and2_1``,                1, 1   decode and gating
+``sg13g2_or2_1``
+``sg13g2_inv_1``                  2      polarity
+``sg13g2_xor2_1``,                1, 1   compare and arithmetic fixes
+``sg13g2_xnor2_1``
+``sg13g2_mux2_1``                 1      a select or a bypass
+``sg13g2_a21oi_1``,               1, 1   small sum-of-products changes
+``sg13g2_o21ai_1``
+``sg13g2_buf_4``                  1      a repeater on a new wire of up to a
+                                         few hundred um
+``sg13g2_tielo``,                 3, 1   the group's 32 tied pins, 8 at most
+``sg13g2_tiehi``                         on each
+``sg13g2_antennanp``              2      antenna repair of a new wire, since no
+                                         cell can be added
+================================  =====  ======================================
+
+That is 16 spare cells and 4 tie cells, the 20 counted cells of a group,
+and 2 diodes, about 305 um² a group. The kinds are those of the final
+netlists, which hold the scan flop and the diode that synthesis does not
+use.
+
+Every gate input is tied within the group: the first six gate inputs and
+both flop resets on the tie-high cell, the other 22 gate inputs and both
+flop data inputs on the three tie-low cells. Gate outputs are left open. A
+spare flop's scan enable is on ``scan_en``, its data input is low and its
+reset is inactive, so it loads 0 on every edge in functional mode.
+
+Spare flops are clocked before clock tree synthesis from the ungated root of
+the clock of the nearest register: ``clk_core`` everywhere in the tile, and
+at the top ``clk_core`` or, beside the register block, ``clk_reg``. They are
+sinks of the built tree, so an ECO register that loads on every edge needs no
+clock change, and an ECO that needs a gated clock moves the clock pin to the
+gate's output. About nine in ten of the design's flops are clock gated, and
+26 of the tile's 28 groups have a gated register nearest. Scan stitching
+takes the spare flops into the chain of their clock and region like any
+other flop, so a flop that an ECO takes is already scanned.
+
+Each level's groups are made by ``flow/spares.tcl`` after global placement,
+once the logic has been legalized, and are legalized with the rest. Gates,
+ties and diodes are ``dont_touch``; the flops are left free, because the tree
+builder stops on a ``dont_touch`` sink. Every cell of a group is named
+``spare_g<row>_<column>_<kind><n>`` (kind ``flop``, ``nand2``, ``nor2``,
+``and2``, ``or2``, ``inv``, ``xor2``, ``xnor2``, ``mux2``, ``aoi21``,
+``oai21``, ``buf``, ``tielo``, ``tiehi`` or ``diode``), and each tie net is
+named after its tie cell with ``_net`` appended.
+
+Grid
+~~~~
+
+Every placed logic cell must lie within 150 um, x plus y, of a group's
+middle, the middle of the box around its cells. The flow places groups for
+140 um, and 120 um for logic outside the grid's regions, which lies in narrow
+strips beside macros, where repair and legalizing moved a port register
+28 um.
+
+In the tile the groups stand on a grid of 4 columns by 7 rows over the core of
+503.04 x 926.10 um, 125.76 um by 132.30 um apart, so every point of the core
+lies within 129 um of a group. At the top, one row of groups runs along the
+middle of each band over the extent of its logic, with as many columns as
+the band's height leaves reach for. The gaps of the table row get groups of
+their own, except the trunk gap, where groups stand at the edges of both
+bands beside it, so that the trunk's gap stays clear. Each north pin gap gets
+one group. Logic that this leaves beyond reach gets a group at the middle of
+its cells.
+
+Taking a spare
+~~~~~~~~~~~~~~
+
+An ECO on this base finds its cells by the naming pattern, and the spare
+table of the *Integration notes* gives each cell's group, position, and for
+the flops their clock and chain. For a gate it takes an input off its tie
+net and onto the new logic, and drives the new load from the output; the
+tie net then serves the inputs that stay tied. The change is routed on the
+routed database as new wires and vias, and the ``frozen`` check of
+``signoff`` with ``base_layers`` holds every cell, fill cell and diffusion
+shape to the base. A new wire that breaks an antenna rule takes one of the
+group's diodes.

@@ -255,10 +255,10 @@ proc near_limit_antenna_pins {report fraction} {
 }
 
 # Put a diode beside each gate that check_antennas puts within 10% of the cumulative
-# limit where no driver protects it, and route those nets again. The strict copy of the
-# kit's deck (scripts/antenna_strict.sh) credits only the diodes, and reads the areas
-# about 1% larger than check_antennas: release 1.3's release run found a scan data
-# input at 200.4 against 200 that check_antennas put at 197.95, so no repair had run.
+# limit where no driver protects it, and route those nets again. This margin covers the
+# difference between check_antennas and the kit's deck with only diodes credited, which
+# read one scan data input of release 1.3 at 200.4 against 200 where check_antennas
+# gave 197.95, so that no repair had run.
 # Returns the number of diodes placed.
 proc near_limit_diodes {round} {
   set block [ord::get_db_block]

@@ -19,6 +19,15 @@ write_db $out/6_final.odb
 write_def $out/6_final.def
 write_verilog -remove_cells $fill_cells $out/6_final.v
 
+# Draw the placed cells with the spare groups highlighted
+set height [expr {[[[ord::get_db_block] getDieArea] dy] / 1000.0}]
+gui::show "gui::fit
+  gui::set_display_controls {Nets/*} visible false
+  gui::set_display_controls {Instances/Physical/*} visible false
+  select -type Inst -name spare_g* -highlight 0
+  gui::clear_selections
+  save_image -resolution [expr {max(0.2, $height / 1600.0)}] $out/6_final_spares.png" false
+
 # Extract the routed wires with the kit's rules and time both corners on them
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules

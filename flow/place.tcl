@@ -41,6 +41,14 @@ global_placement -timing_driven -routability_driven -density $place_density
 source flow/ties.tcl
 set tie_report [share_ties_by_place 40]
 puts [join $tie_report \n]
+
+# Add the spare groups on their grid, once the logic has its places. The logic is
+# legalized first, because global placement leaves cells on macro halos, and groups
+# beyond the grid go where legalizing puts those cells.
+detailed_placement
+source flow/spares.tcl
+set spare_report [place_spares]
+puts [join $spare_report \n]
 estimate_parasitics -placement
 foreach inst $pinned {
   $inst setPlacementStatus PLACED
@@ -53,6 +61,8 @@ set_case_analysis 0 $scan_enable
 detailed_placement
 optimize_mirroring
 run_clean check_placement {check_placement -verbose}
+lappend spare_report [spare_coverage]
+puts [lindex $spare_report end]
 
 # Every cell must now reach the grid
 foreach net {VDD VSS} {
@@ -64,6 +74,7 @@ check_constraints
 # Save
 report_stage 6_place
 add_tie_report 6_place $tie_report
+add_tie_report 6_place $spare_report
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} \
   -digits 3 > $out/6_place_paths.rpt
 save_layout_image $out/6_place.png

@@ -5,7 +5,8 @@ COUNT_TILE="$1" COUNT_TOP="$2" COUNT_ROUTED_TOP="${3:-$2/6_final.odb}" exec open
 
 # Standard cells of each level after synthesis, placement and routing, and of the whole
 # design with the tile counted once per instance. Fill, tap and antenna diode cells,
-# SRAMs and the tile instances are not counted.
+# SRAMs and the tile instances are not counted. Spare cells and their tie cells count
+# apart from the logic.
 proc fail {message} {
   puts "cell_counts: FAIL, $message"
   exit 1
@@ -111,7 +112,7 @@ set register_cells {^sg13g2_(s?df|dl[hl])[a-z]*_\d+$}
 set clock_gate_cells {^sg13g2_s?lgcp_\d+$}
 set buffer_cells {^sg13g2_(buf|inv|dlygate4sd\d)_\d+$}
 set logic_cells {^sg13g2_(a\d+oi?|o\d+ai|n?and\d+b?|n?or\d+b?|xn?or\d+|mux\d+)_\d+$}
-set kinds {logic registers buffers clock_tree ties}
+set kinds {logic registers buffers clock_tree ties spares}
 
 # Buffer classes by instance name. The patterns follow the names that buffer_ports,
 # scan stitching, the SRAM pin step, repair_design and repair_timing, hold repair,
@@ -179,7 +180,9 @@ proc counted {path} {
       continue
     }
     incr cells
-    if {[regexp $::tie_cells $name]} {
+    if {[string match spare_g* [$inst getName]]} {
+      set kind spares
+    } elseif {[regexp $::tie_cells $name]} {
       set kind ties
     } elseif {[regexp $::register_cells $name]} {
       set kind registers
@@ -246,7 +249,7 @@ puts "=================  ===========  ======  ======"
 
 # Tabulate the placed and routed cells by kind
 set labels {logic logic registers registers buffers "buffers, inverters" clock_tree "clock tree"
-  ties "tie cells" total total untied "total less tie cells"}
+  ties "tie cells" spares "spare cells and ties" total total untied "total less tie cells"}
 set rule "====================  ===========  ===========  ==========  ==========  ==========  =========="
 puts ""
 puts "Placed and routed cells by kind, all with $instances tiles"

@@ -56,8 +56,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Load pins of the net on a driver, top-level ports left out as OpenSTA leaves them
+# Load pins of the net on a driver, top-level ports left out as OpenSTA leaves them.
+# A spare gate's output has no net and no load.
 proc load_pins {driver} {
+  set iterm [sta::sta_to_db_pin $driver]
+  if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
+    return {}
+  }
   set net [get_nets -quiet -of_objects $driver]
   if {$net eq ""} {
     return {}
