@@ -185,6 +185,26 @@ check-scan-script:
 	  || { echo "scan_shift.sh failed, but not on $$(cat $(SCAN_CASE)/flop.txt) being on no chain"; exit 1; }
 	@echo "scan_shift.sh caught $$(cat $(SCAN_CASE)/flop.txt) on no chain"
 
+# Show that the spare group check fails on a copy of the final tile with the clock of one
+# spare flop moved onto a clock gate's output. The database itself must pass first.
+SPARE_ODB ?= $(TILE)/6_final.odb
+SPARE_CASE := $(BUILD)/ownchecks/spare_bad
+.PHONY: check-spare-script
+check-spare-script:
+	@mkdir -p $(SPARE_CASE)
+	@echo "spare_check.tcl must pass on $(SPARE_ODB)"
+	@scripts/spare_check.tcl $(SPARE_ODB)
+	@echo "Moving one spare flop of $(SPARE_ODB) onto a gated clock"
+	@CASE_ODB=$(SPARE_ODB) CASE_OUT=$(SPARE_CASE) $(OPENROAD) tests/cases/spare_gated_clock.tcl > $(SPARE_CASE)/build.log 2>&1 \
+	  || { tail -20 $(SPARE_CASE)/build.log; exit 1; }
+	@echo "spare_check.tcl must fail on $(SPARE_CASE)/spare_bad.odb with that flop behind the gate"
+	@if scripts/spare_check.tcl $(SPARE_CASE)/spare_bad.odb | tee $(SPARE_CASE)/run.log; then echo "not caught"; exit 1; fi
+	@read -r flop gate < $(SPARE_CASE)/names.txt; \
+	  grep -F "FAIL, $$flop/CLK does not come from clk_core or clk_reg" $(SPARE_CASE)/run.log | grep -qF "$$gate (sg13g2_" \
+	  && grep -qF "FAIL, 1 fault in" $(SPARE_CASE)/run.log \
+	  || { echo "spare_check.tcl failed, but not on $$flop behind $$gate alone"; exit 1; }; \
+	  echo "spare_check.tcl caught $$flop clocked through $$gate"
+
 # Show that the pin order check fails on a copy of a DEF with the first two pins of the
 # west edge swapped. The copy trades their names in the PINS section, so each pin stands
 # where the other stood. The DEF itself must pass first.
