@@ -250,13 +250,15 @@ dict for {group members} $groups {
           fault "[$inst getName]/$pin is not on a $tie of $group: $found"
         }
       }
-      lassign [trace_back [[$inst findITerm SCE] getNet] {^sg13g2_buf_}] port stopped
+      lassign [trace_back [[$inst findITerm SCE] getNet] {^sg13g2_(buf|dlygate)}] port stopped
       if {$port ne "scan_en"} {
         fault "[$inst getName]/SCE does not come from scan_en through buffers: [expr {$port eq "" ? $stopped : $port}]"
       }
-      lassign [trace_back [[$inst findITerm CLK] getNet] {^sg13g2_(buf|inv)_}] port stopped
+
+      # Delay cells balance the top's clock branches, so they pass as clock buffers
+      lassign [trace_back [[$inst findITerm CLK] getNet] {^sg13g2_(buf|inv|dlygate)}] port stopped
       if {$port ni {clk_core clk_reg}} {
-        fault "[$inst getName]/CLK does not come from clk_core or clk_reg through buffers and inverters:\
+        fault "[$inst getName]/CLK does not come from clk_core or clk_reg through the clock tree:\
           [expr {$port eq "" ? $stopped : $port}]"
       }
       dict lappend clocks $port $inst

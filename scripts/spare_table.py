@@ -88,7 +88,7 @@ def main():
     def is_output(inst, pin):
         return inst != "PIN" and pin in cells.get(masters.get(inst), {}).get("outputs", ())
 
-    # Clock port of a net, through buffers and inverters
+    # Clock port of a net, through buffers, inverters and the delay cells that balance the tree
     def clock_port(net):
         for _ in range(100):
             driver = [pin for pin in pins_on.get(net, ()) if (pin[0] == "PIN" and pin[1] in inputs) or is_output(*pin)]
@@ -97,7 +97,7 @@ def main():
             inst, pin = driver[0]
             if inst == "PIN":
                 return pin
-            if not re.match(r"sg13g2_(buf|inv)_", masters.get(inst, "")) or (inst, "A") not in net_of:
+            if not re.match(r"sg13g2_(buf|inv|dlygate)", masters.get(inst, "")) or (inst, "A") not in net_of:
                 return "-"
             net = net_of[(inst, "A")]
         return "-"
