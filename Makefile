@@ -343,6 +343,7 @@ check-density-script:
 # The tile's sign-off runs beside the top's back end. Every step runs, and the target fails
 # at the end if any step failed.
 .PHONY: signoff
+CELL_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 SIGNOFF_STEPS = \
   "$(MAKE) -j2 -k signoff-tile final-top" \
   "$(MAKE) signoff-top" \
@@ -358,12 +359,17 @@ SIGNOFF_STEPS = \
   "scripts/cell_counts.tcl $(TILE) $(TOP)" \
   "scripts/fanout.tcl $(TILE)/6_final.odb" \
   "scripts/fanout.tcl $(TOP)/6_final.odb" \
+  "scripts/spare_check.tcl $(TILE)/6_final.odb" \
+  "scripts/spare_check.tcl $(TOP)/6_final.odb" \
+  "scripts/spare_table.py pt_tile $(TILE)/6_final.def $(CELL_LEF) $(BUILD)/ownchecks/spares" \
+  "scripts/spare_table.py pt_top $(TOP)/6_final.def $(CELL_LEF) $(BUILD)/ownchecks/spares" \
   "scripts/flat_timing.tcl $(TOP)/6_final.v $(TILE)/6_final.v $(BUILD)/signoff_pt_top/parasitics $(BUILD)/signoff_pt_tile/parasitics" \
   "scripts/lane_slack.tcl slow" \
   "scripts/lane_slack.tcl fast" \
   "scripts/clock_tree.tcl $(TOP)/6_final.v $(TILE)/6_final.v $(BUILD)/signoff_pt_top/parasitics $(BUILD)/signoff_pt_tile/parasitics $(BUILD)/ownchecks/clock_tree" \
   "scripts/power_kinds.py $(BUILD)/signoff_pt_tile/power/instances.tsv $(BUILD)/signoff_pt_top/power/instances.tsv" \
-  "$(MAKE) check-scan-script"
+  "$(MAKE) check-scan-script" \
+  "$(MAKE) check-spare-script"
 
 signoff:
 	@failed=0; for step in $(SIGNOFF_STEPS); do \

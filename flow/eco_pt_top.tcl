@@ -125,10 +125,11 @@ puts "[dict size $upsized] clock buffers upsized"
 repair_timing -setup -setup_margin 0.3 -repair_tns 100
 repair_timing -hold -hold_margin 0.16 -setup_margin 0.3
 
-# Take out the buffers that drive nothing. Their input nets are routed again.
+# Take out the buffers that drive nothing, spares aside. Their input nets are routed
+# again.
 set unloaded_inputs [dict create]
 foreach inst [$block getInsts] {
-  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
     continue
   }
   set output [[$inst findITerm X] getNet]

@@ -400,15 +400,6 @@ proc create_spare_group {point row column clock_nets scan_enable} {
     $iterm connect $high_net
   }
 
-  # Keep gates, ties and diodes as they are; flops stay free for the tree builder
-  foreach inst $all {
-    if {![string match *flop* [$inst getName]]} {
-      $inst setDoNotTouch 1
-    }
-  }
-  foreach net [concat $low_nets [list $high_net]] {
-    $net setDoNotTouch 1
-  }
   return $all
 }
 
@@ -476,6 +467,18 @@ proc place_spares {} {
   foreach point $points {
     lassign $point centre row column region
     incr created [llength [create_spare_group $centre $row $column $clock_nets $scan_enable]]
+  }
+  # Tie the supply pins, then keep gates, ties and diodes as they are. global_connect
+  # passes over dont_touch cells. The flops stay free for the tree builder.
+  global_connect
+  foreach inst [spare_insts] {
+    if {[string match *_flop* [$inst getName]]} {
+      continue
+    }
+    $inst setDoNotTouch 1
+    if {[string match *_tie* [$inst getName]]} {
+      [$block findNet "[$inst getName]_net"] setDoNotTouch 1
+    }
   }
   set report [list "spare groups: [llength $points] ([llength $extra] beyond the grid), $created cells"]
   dict for {port groups} $domains {
