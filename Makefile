@@ -46,7 +46,7 @@ endef
 # Run one OpenROAD stage: level, script, input checkpoint
 define openroad_stage
 	@echo "[$(1)] $(notdir $(basename $@)) from $(3)"
-	@LEVEL=$(1) OUT=$(@D) INPUT=$(3) $(OPENROAD) $(2) > $(basename $@).log 2>&1 \
+	@LEVEL=$(1) OUT=$(@D) INPUT=$(3) STAGE=$(notdir $(basename $@)) $(OPENROAD) $(2) > $(basename $@).log 2>&1 \
 	  || { tail -25 $(basename $@).log; echo "[$(1)] $(notdir $(basename $@)) failed, log in $(basename $@).log"; exit 1; }
 	@cat $(basename $@).rpt
 endef

@@ -116,12 +116,19 @@ $(TOP)/9_eco.sum: $(TOP)/9_route.odb $(TOP)/9_extract.sum flow/eco_pt_top.tcl $(
 $(TOP)/9_eco.odb: $(TOP)/9_eco.sum $(TOP)/9_route.spef
 	$(call openroad_stage,pt_top,flow/eco_pt_top.tcl,9_route)
 
+# A second round of repair on the first round's extracted routes
+$(TOP)/9_eco2.sum: $(TOP)/9_eco.odb flow/eco_pt_top.tcl $(BACKEND) $(TOP_STAGE_INPUTS) FORCE
+	$(stamp)
+
+$(TOP)/9_eco2.odb: $(TOP)/9_eco2.sum
+	$(call openroad_stage,pt_top,flow/eco_pt_top.tcl,9_eco)
+
 # Fill, then the database, DEF, netlist and SPEF
-$(TOP)/6_final.sum: $(TOP)/9_eco.odb flow/final.tcl $(BACKEND) $(TOP_STAGE_INPUTS) FORCE
+$(TOP)/6_final.sum: $(TOP)/9_eco2.odb flow/final.tcl $(BACKEND) $(TOP_STAGE_INPUTS) FORCE
 	$(stamp)
 
 $(TOP)/6_final.odb: $(TOP)/6_final.sum
-	$(call openroad_stage,pt_top,flow/final.tcl,9_eco)
+	$(call openroad_stage,pt_top,flow/final.tcl,9_eco2)
 
 # GDS, merged from the kit's cells, the SRAMs and the routed tile
 $(TOP)/6_final_gds.sum: $(TOP)/6_final.odb flow/gds_pt_top.py $(TOP_GDS_INPUTS) FORCE
@@ -138,7 +145,7 @@ $(TOP)/6_final.gds: $(TOP)/6_final_gds.sum
 stitch-top: $(TOP)/7_stitch.odb
 cts-top: $(TOP)/8_cts.odb
 route-top: $(TOP)/9_route.odb
-eco-top: $(TOP)/9_eco.odb
+eco-top: $(TOP)/9_eco2.odb
 gds-top: $(TOP)/6_final.gds
 final-top: $(TOP)/6_final.gds
 

@@ -217,6 +217,112 @@ proc size_clock_levels {trunk_size leaf_size} {
     [llength $trunks] [llength $leaves] $changed $trunk_size $leaf_size]
 }
 
+# Loads of a clock stage
+proc stage_loads {inst} {
+  lmap iterm [[[$inst findITerm X] getNet] getITerms] {
+    expr {[$iterm isOutputSignal] ? [continue] : [$iterm getInst]}
+  }
+}
+
+# Latest arrival (ns) at a cell's input, which the slow corner gives
+proc cell_arrival {inst} {
+  get_property [sta::find_pin "[$inst getName]/A"] arrival_max_rise
+}
+
+proc cell_distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  expr {abs($ax - $bx) + abs($ay - $by)}
+}
+
+# Thin out the tree builder's delay chains: runs of three or more of its delay buffers
+# that each drive only the next. In each chain the last stage keeps its size and drives
+# the branch, and the stages before it take the chain size. Stages are then taken out,
+# one a chain in each round and the one that leaves the shortest hop first, while the
+# chain is slower than it was and no hop grows past 200 um. At the trunk size a chain
+# stage took 13.8 to 15.4 uW on the workload, 1.7 mW of the block's 101.1 mW in release
+# 1.4's first build. Thinning every chain of clock buffers, the band copies included,
+# left the top's branch means 1.2 ns apart, which balancing could not close.
+proc thin_delay_chains {size tolerance} {
+  set chains {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} {
+      continue
+    }
+    set driver [net_driver [[$inst findITerm A] getNet]]
+    if {$driver ne "" && [string match delaybuf_* [$driver getName]] && [llength [stage_loads $driver]] == 1} {
+      continue
+    }
+    set chain [list $inst]
+    while {[llength [set loads [stage_loads [lindex $chain end]]]] == 1 &&
+           [string match delaybuf_* [[lindex $loads 0] getName]]} {
+      lappend chain [lindex $loads 0]
+    }
+    if {[llength $chain] >= 3} {
+      lappend chains $chain
+    }
+  }
+
+  # Chain delays before, from the first stage's input to the last stage's
+  set targets {}
+  foreach chain $chains {
+    lappend targets [expr {[cell_arrival [lindex $chain end]] - [cell_arrival [lindex $chain 0]]}]
+  }
+  set stages [tcl::mathop::+ 0 {*}[lmap chain $chains {llength $chain}]]
+  foreach chain $chains {
+    foreach inst [lrange $chain 0 end-1] {
+      resize_cell $inst $size
+    }
+  }
+  refresh_clock_parasitics
+
+  # Take stages out while a chain is slower than its target
+  set removed 0
+  for {set round 0} {$round < 20} {incr round} {
+    set changed 0
+    set next {}
+    set next_targets {}
+    foreach chain $chains target $targets {
+      set head [lindex $chain 0]
+      set upstream [net_driver [[$head findITerm A] getNet]]
+      set delay [expr {[cell_arrival [lindex $chain end]] - [cell_arrival $head]}]
+      if {[llength $chain] > 1 && $delay > $target + $tolerance} {
+        set best ""
+        for {set index 0} {$index < [llength $chain] - 1} {incr index} {
+          set before [expr {$index == 0 ? $upstream : [lindex $chain [expr {$index - 1}]]}]
+          if {$before eq ""} {
+            continue
+          }
+          set hop [cell_distance $before [lindex $chain [expr {$index + 1}]]]
+          if {$hop <= 200000 && ($best eq "" || $hop < [lindex $best 0])} {
+            set best [list $hop $index]
+          }
+        }
+        if {$best ne ""} {
+          set index [lindex $best 1]
+          if {$index == 0} {
+            set target [expr {$target - ([cell_arrival [lindex $chain 1]] - [cell_arrival $head])}]
+          }
+          remove_clock_cell [lindex $chain $index]
+          set chain [lreplace $chain $index $index]
+          incr removed
+          incr changed
+        }
+      }
+      lappend next $chain
+      lappend next_targets $target
+    }
+    set chains $next
+    set targets $next_targets
+    if {!$changed} {
+      break
+    }
+    refresh_clock_parasitics
+  }
+  return [format "delay chains: %d of %d stages, %d stages taken out, the rest but each last made %s" \
+    [llength $chains] $stages $removed $size]
+}
+
 # Step each leaf whose registers are late against the median leaf of its branch up one
 # size, and each early one down, until every leaf is within the tolerance (ns). A leaf
 # never steps back the way it came, which would only swap it between two sizes.

@@ -24,6 +24,7 @@ set tree_built [clock_arrivals clk_core]
 # registers to its branch's median, and the gated branches are brought to one mean
 source flow/clock_sizing.tcl
 set sizing [list [split_mixed_stages sg13g2_buf_2] [size_clock_levels sg13g2_buf_8 sg13g2_buf_2]]
+lappend sizing [thin_delay_chains sg13g2_buf_2 0.03]
 lappend sizing {*}[balance_leaves 0.015 6]
 lappend sizing [balance_leaf_ends 0.015]
 lappend sizing {*}[balance_leaves 0.015 3]

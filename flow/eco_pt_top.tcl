@@ -2,9 +2,14 @@
 
 # The routed top times up to 0.4 ns worse once extracted than on its global routes, on
 # long nets that weak gates drive round the SRAM rows. Repair therefore runs again on
-# the extracted wires, and only the nets that it touches are routed again.
+# the extracted wires, and only the nets that it touches are routed again. The stage
+# runs twice, the second time on the first one's extracted routes: with the spare
+# groups in the bands, the first round's incremental route took one net of the output
+# stage round a detour (0.060 to 0.110 pF, setup 0.621 to 0.003 ns), and a clock leaf
+# of three spare groups and a register bank to 177 ps at the typical corner.
 source flow/backend.tcl
 set ::clock_tree_built 1
+set stage $::env(STAGE)
 load_corners $out/$::env(INPUT).odb
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
@@ -15,7 +20,7 @@ foreach {layer adjustment} $route_adjustments {
 # Time the routed wires as extracted in their own session. Nets that repair changes
 # fall back to placement estimates.
 estimate_parasitics -placement
-read_corner_spef $out/$::env(INPUT).spef
+read_corner_spef $out/[expr {$::env(INPUT) eq "9_route" ? "9_route" : "$::env(INPUT)_routed"}].spef
 set before [corner_slacks]
 puts [join $before \n]
 
@@ -193,18 +198,18 @@ dict for {name net} $touched {
 puts "$changed instances changed, [dict size $touched] nets to route again"
 
 # Route the touched nets globally, then in detail
-global_route -end_incremental -congestion_report_file $out/9_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $out/${stage}_congestion.rpt
 set route_start [clock seconds]
-detailed_route -output_drc $out/9_eco_drc.rpt -verbose 1
+detailed_route -output_drc $out/${stage}_drc.rpt -verbose 1
 
 # Repair antennas on the new routes
-tee -variable antenna_log [list check_antennas -report_file $out/9_eco_antenna.rpt]
+tee -variable antenna_log [list check_antennas -report_file $out/${stage}_antenna.rpt]
 regexp {Found (\d+) net violations} $antenna_log -> antenna_nets
 set antenna_nets_routed $antenna_nets
 for {set round 0} {$antenna_nets > 0 && $round < 3} {incr round} {
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
-  detailed_route -output_drc $out/9_eco_drc.rpt -verbose 1
-  tee -variable antenna_log [list check_antennas -report_file $out/9_eco_antenna.rpt]
+  detailed_route -output_drc $out/${stage}_drc.rpt -verbose 1
+  tee -variable antenna_log [list check_antennas -report_file $out/${stage}_antenna.rpt]
   regexp {Found (\d+) net violations} $antenna_log -> antenna_nets
 }
 
@@ -263,7 +268,7 @@ proc near_limit_antenna_pins {report fraction} {
 # Returns the number of diodes placed.
 proc near_limit_diodes {round} {
   set block [ord::get_db_block]
-  set pins [near_limit_antenna_pins $::out/9_eco_antenna_near_$round.rpt 0.9]
+  set pins [near_limit_antenna_pins $::out/${::stage}_antenna_near_$round.rpt 0.9]
   if {![llength $pins]} {
     return 0
   }
@@ -306,17 +311,17 @@ proc near_limit_diodes {round} {
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc $::out/9_eco_drc.rpt -verbose 1
+  detailed_route -output_drc $::out/${::stage}_drc.rpt -verbose 1
   return [llength $diodes]
 }
 set near_limit_count 0
 for {set round 1} {$round <= 2 && [near_limit_diodes $round] > 0} {incr round} {
-  tee -variable antenna_log [list check_antennas -report_file $out/9_eco_antenna.rpt]
+  tee -variable antenna_log [list check_antennas -report_file $out/${stage}_antenna.rpt]
   regexp {Found (\d+) net violations} $antenna_log -> antenna_nets
   for {set repair 0} {$antenna_nets > 0 && $repair < 3} {incr repair} {
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
-    detailed_route -output_drc $out/9_eco_drc.rpt -verbose 1
-    tee -variable antenna_log [list check_antennas -report_file $out/9_eco_antenna.rpt]
+    detailed_route -output_drc $out/${stage}_drc.rpt -verbose 1
+    tee -variable antenna_log [list check_antennas -report_file $out/${stage}_antenna.rpt]
     regexp {Found (\d+) net violations} $antenna_log -> antenna_nets
   }
 }
@@ -449,42 +454,42 @@ for {set round 0} {[llength [set over [over_fanout_nets]]] && $round < 2} {incr 
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc $out/9_eco_drc.rpt -verbose 1
-  tee -variable antenna_log [list check_antennas -report_file $out/9_eco_antenna.rpt]
+  detailed_route -output_drc $out/${stage}_drc.rpt -verbose 1
+  tee -variable antenna_log [list check_antennas -report_file $out/${stage}_antenna.rpt]
   regexp {Found (\d+) net violations} $antenna_log -> antenna_nets
   for {set repair 0} {$antenna_nets > 0 && $repair < 3} {incr repair} {
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
-    detailed_route -output_drc $out/9_eco_drc.rpt -verbose 1
-    tee -variable antenna_log [list check_antennas -report_file $out/9_eco_antenna.rpt]
+    detailed_route -output_drc $out/${stage}_drc.rpt -verbose 1
+    tee -variable antenna_log [list check_antennas -report_file $out/${stage}_antenna.rpt]
     regexp {Found (\d+) net violations} $antenna_log -> antenna_nets
   }
 }
 puts "$fanout_buffers buffers put behind nets over the fanout of 8"
-set near_limit_left [llength [near_limit_antenna_pins $out/9_eco_antenna_near.rpt 0.9]]
+set near_limit_left [llength [near_limit_antenna_pins $out/${stage}_antenna_near.rpt 0.9]]
 set route_minutes [expr {([clock seconds] - $route_start) / 60.0}]
-set violations [regexp -all -line {^\s*violation type:} [exec cat $out/9_eco_drc.rpt]]
+set violations [regexp -all -line {^\s*violation type:} [exec cat $out/${stage}_drc.rpt]]
 run_clean check_placement {check_placement -verbose}
-write_db $out/9_eco.odb
+write_db $out/$stage.odb
 
 # Time the new routes. The database is written, so extraction may change it.
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-write_spef $out/9_eco_routed.spef
-read_corner_spef $out/9_eco_routed.spef
+write_spef $out/${stage}_routed.spef
+read_corner_spef $out/${stage}_routed.spef
 
 # Save
-report_stage 9_eco
-add_to_report 9_eco [concat {{} {extracted before repair}} $before {{} {extracted after repair}} [corner_slacks] \
+report_stage $stage
+add_to_report $stage [concat {{} {extracted before repair}} $before {{} {extracted after repair}} [corner_slacks] \
   [list "" [format "%d instances changed, %d nets routed again, detailed route violations %d,\
   antenna nets %d before and %d after repair, %d diodes beside gates within 10%% of the cumulative\
   antenna limit and %d such gates left, %d buffers for nets over the fanout of 8, %.1f minutes" \
   $changed [dict size $touched] $violations $antenna_nets_routed $antenna_nets $near_limit_count $near_limit_left \
   $fanout_buffers $route_minutes] ""] [clock_arrivals clk_core] [clock_arrivals clk_reg]]
-report_check_types -max_slew -max_capacitance -violators >> $out/9_eco.rpt
+report_check_types -max_slew -max_capacitance -violators >> $out/$stage.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} \
-  -digits 3 -scenes slow > $out/9_eco_paths.rpt
+  -digits 3 -scenes slow > $out/${stage}_paths.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} \
-  -digits 3 -scenes fast >> $out/9_eco_paths.rpt
+  -digits 3 -scenes fast >> $out/${stage}_paths.rpt
 if {$violations > 0 || $antenna_nets > 0} {
   error "$violations routing violations and $antenna_nets antenna nets remain"
 }
