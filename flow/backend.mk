@@ -35,14 +35,33 @@ $(TILE)/6_final.odb: $(TILE)/6_final.sum
 	$(call openroad_stage,pt_tile,flow/final.tcl,9_route)
 
 # GDS, merged from the kit's cells
-$(TILE)/6_final_gds.sum: $(TILE)/6_final.odb flow/gds.py FORCE
+$(TILE)/6_unfilled.sum: $(TILE)/6_final.odb flow/gds.py FORCE
 	$(stamp)
 
-$(TILE)/6_final.gds: $(TILE)/6_final_gds.sum
+$(TILE)/6_unfilled.gds: $(TILE)/6_unfilled.sum
 	@echo "[pt_tile] GDS"
-	@$(KLAYOUT) -r flow/gds.py -rd def_file=$(TILE)/6_final.def -rd gds_file=$@ > $(TILE)/6_final_gds.log 2>&1 \
-	  || { tail -25 $(TILE)/6_final_gds.log; echo "[pt_tile] GDS failed, log in $(TILE)/6_final_gds.log"; exit 1; }
-	@tail -1 $(TILE)/6_final_gds.log
+	@$(KLAYOUT) -r flow/gds.py -rd def_file=$(TILE)/6_final.def -rd gds_file=$@ > $(TILE)/6_unfilled.log 2>&1 \
+	  || { tail -25 $(TILE)/6_unfilled.log; echo "[pt_tile] GDS failed, log in $(TILE)/6_unfilled.log"; exit 1; }
+	@tail -1 $(TILE)/6_unfilled.log
+
+# Fill of the GDS alone by the kit's filler.py, in the level's own top cell. The
+# tile leaves TopMetal1 and TopMetal2 to the top, whose straps cross it on both.
+FILL_INPUTS := flow/fill.sh flow/fill.py $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/filler.py \
+  $(sort $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/macros/sg13g2_filler_*.lym))
+
+# Run the fill of one level: level, macros left out of the fill, filler options
+define fill_level
+	@echo "[$(1)] fill"
+	@flow/fill.sh $(BUILD)/$(1)/6_unfilled.gds $@ $(BUILD)/$(1)/fill "$(2)" $(3) > $(BUILD)/$(1)/6_fill.log 2>&1 \
+	  || { tail -25 $(BUILD)/$(1)/6_fill.log; echo "[$(1)] fill failed, log in $(BUILD)/$(1)/6_fill.log"; exit 1; }
+	@grep -e '^fill: filler.py took' -e '^Wrote' $(BUILD)/$(1)/6_fill.log | tail -2
+endef
+
+$(TILE)/6_fill.sum: $(TILE)/6_unfilled.gds $(FILL_INPUTS) FORCE
+	$(stamp)
+
+$(TILE)/6_final.gds: $(TILE)/6_fill.sum
+	$(call fill_level,pt_tile,,no_topmetal)
 
 # LEF and Liberty of the routed tile for the top, each view in a session of its own.
 # The views land where the early abstract puts them, so the top reads the routed tile
@@ -130,17 +149,27 @@ $(TOP)/6_final.sum: $(TOP)/9_eco2.odb flow/final.tcl $(BACKEND) $(TOP_STAGE_INPU
 $(TOP)/6_final.odb: $(TOP)/6_final.sum
 	$(call openroad_stage,pt_top,flow/final.tcl,9_eco2)
 
-# GDS, merged from the kit's cells, the SRAMs and the routed tile
-$(TOP)/6_final_gds.sum: $(TOP)/6_final.odb flow/gds_pt_top.py $(TOP_GDS_INPUTS) FORCE
+# GDS, merged from the kit's cells, the SRAMs and the routed and filled tile
+$(TOP)/6_unfilled.sum: $(TOP)/6_final.odb flow/gds_pt_top.py $(TOP_GDS_INPUTS) FORCE
 	$(stamp)
 
-$(TOP)/6_final.gds: $(TOP)/6_final_gds.sum
+$(TOP)/6_unfilled.gds: $(TOP)/6_unfilled.sum
 	@echo "[pt_top] GDS"
 	@$(KLAYOUT) -r flow/gds_pt_top.py -rd def_file=$(TOP)/6_final.def -rd gds_file=$@ \
 	  -rd macro_lefs="$(foreach sram,2P 1P,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_$(sram)_256x32_c2_bm_bist.lef) $(abspath $(TILE)/views/pt_tile.lef)" \
-	  -rd macro_gds="$(TOP_GDS_INPUTS)" > $(TOP)/6_final_gds.log 2>&1 \
-	  || { tail -25 $(TOP)/6_final_gds.log; echo "[pt_top] GDS failed, log in $(TOP)/6_final_gds.log"; exit 1; }
-	@tail -1 $(TOP)/6_final_gds.log
+	  -rd macro_gds="$(TOP_GDS_INPUTS)" > $(TOP)/6_unfilled.log 2>&1 \
+	  || { tail -25 $(TOP)/6_unfilled.log; echo "[pt_top] GDS failed, log in $(TOP)/6_unfilled.log"; exit 1; }
+	@tail -1 $(TOP)/6_unfilled.log
+
+# Fill of the top cell. A tile or SRAM takes the top's fill only on the layers that it
+# leaves empty: TopMetal1 and TopMetal2 over a tile, Metal5 and up over an SRAM.
+TOP_MACROS := pt_tile $(foreach sram,2P 1P,RM_IHPSG13_$(sram)_256x32_c2_bm_bist)
+
+$(TOP)/6_fill.sum: $(TOP)/6_unfilled.gds $(FILL_INPUTS) FORCE
+	$(stamp)
+
+$(TOP)/6_final.gds: $(TOP)/6_fill.sum
+	$(call fill_level,pt_top,$(TOP_MACROS))
 
 stitch-top: $(TOP)/7_stitch.odb
 cts-top: $(TOP)/8_cts.odb
