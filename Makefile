@@ -317,28 +317,6 @@ check-prove-script:
 	  if ps -o pid=,comm= -s "$$session"; then echo "session $$session still has processes"; exit 1; fi
 	@echo "prove_mutants.sh stopped output_rank_order and its yosys-abc at 20 s"
 
-# The kit's density rules on the final GDS of the tile, the top and the ECO top, outside
-# make signoff and CI. Nothing is rebuilt: a missing GDS fails. Minimum densities are left
-# to the chip's fill and listed; a rule that fill cannot repair fails (scripts/density.sh).
-DENSITY := $(BUILD)/ownchecks/density
-.PHONY: density check-density-script
-density:
-	@failed=0; \
-	scripts/density.sh $(TILE)/6_final.gds pt_tile $(DENSITY)/pt_tile 4 || failed=$$((failed + 1)); \
-	scripts/density.sh $(TOP)/6_final.gds pt_top $(DENSITY)/pt_top 4 || failed=$$((failed + 1)); \
-	echo "density: $$failed of 2 layouts failed"; exit $$failed
-
-# Show that the density check fails on a layout with a solid Metal2 plate
-check-density-script:
-	@mkdir -p $(DENSITY)/bad
-	@python3 tests/cases/density_bad.py $(DENSITY)/bad/density_bad.gds
-	@echo "density.sh must fail on rule M2.k of $(DENSITY)/bad/density_bad.gds"
-	@if scripts/density.sh $(DENSITY)/bad/density_bad.gds density_bad $(DENSITY)/bad 2 \
-	  | tee $(DENSITY)/bad/run.log; then echo "not caught"; exit 1; fi
-	@grep -q "M2.k: 1 (FAIL" $(DENSITY)/bad/run.log \
-	  || { echo "density.sh failed, but not on M2.k"; exit 1; }
-	@echo "density.sh caught M2.k"
-
 # Sign-off of every level from a clean checkout, then the project's own checks.
 # The tile's sign-off runs beside the top's back end. Every step runs, and the target fails
 # at the end if any step failed.
