@@ -6,6 +6,10 @@ synth = "build/pt_tile/1_synth.v"
 odb = "build/pt_tile/6_final.odb"
 gds = "build/pt_tile/6_final.gds"
 
+# The kit's density rules on the GDS with its fill (flow/fill.sh)
+[decks]
+density = true
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pt_tile_func.sdc"]

@@ -11,6 +11,10 @@ synth = "build/pt_top/1_synth.v"
 odb = "build/pt_top/6_final.odb"
 gds = "build/pt_top/6_final.gds"
 
+# The kit's density rules on the GDS with its fill (flow/fill.sh)
+[decks]
+density = true
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pt_top_func.sdc"]
