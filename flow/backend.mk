@@ -45,23 +45,25 @@ $(TILE)/6_unfilled.gds: $(TILE)/6_unfilled.sum
 	@tail -1 $(TILE)/6_unfilled.log
 
 # Fill of the GDS alone by the kit's filler.py, in the level's own top cell. The
-# tile leaves TopMetal1 and TopMetal2 to the top, whose straps cross it on both.
+# tile's TopMetal fill keeps off the top's straps over all four instances, which it
+# reads from the top's grid stage.
 FILL_INPUTS := flow/fill.sh flow/fill.py $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/filler.py \
   $(sort $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/macros/sg13g2_filler_*.lym))
 
-# Run the fill of one level: level, macros left out of the fill, filler options
+# Run the fill of one level: level, macros left out of the fill, grid database of the
+# level above, filler options
 define fill_level
 	@echo "[$(1)] fill"
-	@flow/fill.sh $(BUILD)/$(1)/6_unfilled.gds $@ $(BUILD)/$(1)/fill "$(2)" $(3) > $(BUILD)/$(1)/6_fill.log 2>&1 \
+	@flow/fill.sh $(BUILD)/$(1)/6_unfilled.gds $@ $(BUILD)/$(1)/fill "$(2)" "$(3)" $(4) > $(BUILD)/$(1)/6_fill.log 2>&1 \
 	  || { tail -25 $(BUILD)/$(1)/6_fill.log; echo "[$(1)] fill failed, log in $(BUILD)/$(1)/6_fill.log"; exit 1; }
 	@grep -e '^fill: filler.py took' -e '^Wrote' $(BUILD)/$(1)/6_fill.log | tail -2
 endef
 
-$(TILE)/6_fill.sum: $(TILE)/6_unfilled.gds $(FILL_INPUTS) FORCE
+$(TILE)/6_fill.sum: $(TILE)/6_unfilled.gds $(TOP)/5_grid.odb $(FILL_INPUTS) FORCE
 	$(stamp)
 
 $(TILE)/6_final.gds: $(TILE)/6_fill.sum
-	$(call fill_level,pt_tile,,no_topmetal)
+	$(call fill_level,pt_tile,,$(TOP)/5_grid.odb)
 
 # LEF and Liberty of the routed tile for the top, each view in a session of its own.
 # The views land where the early abstract puts them, so the top reads the routed tile
@@ -162,7 +164,7 @@ $(TOP)/6_unfilled.gds: $(TOP)/6_unfilled.sum
 	@tail -1 $(TOP)/6_unfilled.log
 
 # Fill of the top cell. A tile or SRAM takes the top's fill only on the layers that it
-# leaves empty: TopMetal1 and TopMetal2 over a tile, Metal5 and up over an SRAM.
+# leaves empty: TopMetal1 over a tile, Metal5 and up over an SRAM.
 TOP_MACROS := pt_tile $(foreach sram,2P 1P,RM_IHPSG13_$(sram)_256x32_c2_bm_bist)
 
 $(TOP)/6_fill.sum: $(TOP)/6_unfilled.gds $(FILL_INPUTS) FORCE

@@ -20,13 +20,16 @@ FILLED = {
     "TopMetal2": ((134, 0), (134, 23), 3.5),
 }
 DEVICE = ["Activ", "GatPoly"]
+
+# TopMetal fill to TopMetal (TM1Fil.c, TM2Fil.c)
+TOPMETAL_FILL_SPACING = 3.0
 FILL_LAYERS = [(number, 22) for (number, _), _, _ in FILLED.values()]
 
 step = globals().get("step", "")
 source = globals().get("source", "")
 target = globals().get("target", "")
 if step not in ("prepare", "finish") or not source or not target:
-    print("usage: klayout -b -r flow/fill.py -rd step=prepare -rd source=GDS -rd target=GDS [-rd macros=CELLS] [-rd margin=UM]")
+    print("usage: klayout -b -r flow/fill.py -rd step=prepare -rd source=GDS -rd target=GDS [-rd macros=CELLS] [-rd margin=UM] [-rd overhead=LIST]")
     print("       klayout -b -r flow/fill.py -rd step=finish -rd source=GDS -rd filled=GDS -rd target=GDS")
     sys.exit(2)
 
@@ -101,6 +104,48 @@ if step == "prepare":
         print(f"Macro {macro_name}: {count} instances, fill kept out on {', '.join(drawn)}")
         macro.prune_subcells()
         macro.clear_shapes()
+
+    # Keep TopMetal fill off the straps and vias that the level above draws over
+    # every placed instance of this cell. The list holds the instances of this cell and
+    # the TopMetal and TopVia shapes of the level above, in its own coordinates.
+    overhead = globals().get("overhead", "")
+    if overhead:
+        orients = {"R0": (0, False), "R90": (1, False), "R180": (2, False), "R270": (3, False),
+                   "MX": (0, True), "MXR90": (1, True), "MY": (2, True), "MYR90": (3, True)}
+        covered = {"TopMetal1": ("TopMetal1", "TopVia1", "TopVia2"), "TopMetal2": ("TopMetal2", "TopVia2")}
+        scale = 1.0
+        placements = []
+        shapes = {}
+        with open(overhead) as listing:
+            for line in listing:
+                fields = line.split()
+                if not fields:
+                    continue
+                if fields[0] == "units":
+                    scale = 1.0 / (int(fields[1]) * layout.dbu)
+                elif fields[0] == "instance" and fields[2] == top.name:
+                    rotation, mirror = orients[fields[3]]
+                    x, y = (round(int(value) * scale) for value in fields[4:6])
+                    placements.append(pya.ICplxTrans(1.0, 90.0 * rotation, mirror, x, y))
+                elif fields[0] == "shape" and fields[1].startswith("Top"):
+                    shapes.setdefault(fields[1], pya.Region()).insert(pya.Box(*[round(int(value) * scale) for value in fields[2:6]]))
+        if not placements or not shapes:
+            print(f"Error: {overhead} has {len(placements)} instances of {top.name} and shapes on {sorted(shapes)}")
+            sys.exit(1)
+        cell_area = pya.Region(die)
+        for name, layers in covered.items():
+            drawn = pya.Region()
+            for layer in layers:
+                drawn += shapes.get(layer, pya.Region())
+            spacing = um(layout, TOPMETAL_FILL_SPACING)
+            region = pya.Region()
+            for placement in placements:
+                region += drawn.transformed(placement.inverted()) & pya.Region(die.enlarged(spacing, spacing))
+            region = region.merged().sized(spacing) & cell_area
+            keep_out[name] += region
+            print(f"{name} fill kept {TOPMETAL_FILL_SPACING} um off the level above over {len(placements)} instances, "
+                  f"{100.0 * region.area() / cell_area.area():.1f}% of the cell")
+
     for name, region in keep_out.items():
         if not region.is_empty():
             top.shapes(layout.layer(*FILLED[name][1])).insert(region.merged())
