@@ -51,19 +51,19 @@ FILL_INPUTS := flow/fill.sh flow/fill.py $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayou
   $(sort $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/macros/sg13g2_filler_*.lym))
 
 # Run the fill of one level: level, macros left out of the fill, grid database of the
-# level above, filler options
+# level above, abstract that the level above routes around, filler options
 define fill_level
 	@echo "[$(1)] fill"
-	@flow/fill.sh $(BUILD)/$(1)/6_unfilled.gds $@ $(BUILD)/$(1)/fill "$(2)" "$(3)" $(4) > $(BUILD)/$(1)/6_fill.log 2>&1 \
+	@flow/fill.sh $(BUILD)/$(1)/6_unfilled.gds $@ $(BUILD)/$(1)/fill "$(2)" "$(3)" "$(4)" $(5) > $(BUILD)/$(1)/6_fill.log 2>&1 \
 	  || { tail -25 $(BUILD)/$(1)/6_fill.log; echo "[$(1)] fill failed, log in $(BUILD)/$(1)/6_fill.log"; exit 1; }
 	@grep -e '^fill: filler.py took' -e '^Wrote' $(BUILD)/$(1)/6_fill.log | tail -2
 endef
 
-$(TILE)/6_fill.sum: $(TILE)/6_unfilled.gds $(TOP)/5_grid.odb $(FILL_INPUTS) FORCE
+$(TILE)/6_fill.sum: $(TILE)/6_unfilled.gds $(TOP)/5_grid.odb $(TILE)/10_views.rpt $(FILL_INPUTS) FORCE
 	$(stamp)
 
 $(TILE)/6_final.gds: $(TILE)/6_fill.sum
-	$(call fill_level,pt_tile,,$(TOP)/5_grid.odb)
+	$(call fill_level,pt_tile,,$(TOP)/5_grid.odb,$(TILE)/views/pt_tile.lef)
 
 # LEF and Liberty of the routed tile for the top, each view in a session of its own.
 # The views land where the early abstract puts them, so the top reads the routed tile

@@ -21,7 +21,8 @@ FILLED = {
 }
 DEVICE = ["Activ", "GatPoly"]
 
-# TopMetal fill to TopMetal (TM1Fil.c, TM2Fil.c)
+# Fill to metal (MFil.c, TM1Fil.c, TM2Fil.c)
+METAL_FILL_SPACING = 0.42
 TOPMETAL_FILL_SPACING = 3.0
 FILL_LAYERS = [(number, 22) for (number, _), _, _ in FILLED.values()]
 
@@ -29,7 +30,7 @@ step = globals().get("step", "")
 source = globals().get("source", "")
 target = globals().get("target", "")
 if step not in ("prepare", "finish") or not source or not target:
-    print("usage: klayout -b -r flow/fill.py -rd step=prepare -rd source=GDS -rd target=GDS [-rd macros=CELLS] [-rd margin=UM] [-rd overhead=LIST]")
+    print("usage: klayout -b -r flow/fill.py -rd step=prepare -rd source=GDS -rd target=GDS [-rd macros=CELLS] [-rd margin=UM] [-rd overhead=LIST] [-rd abstract=LEF]")
     print("       klayout -b -r flow/fill.py -rd step=finish -rd source=GDS -rd filled=GDS -rd target=GDS")
     sys.exit(2)
 
@@ -92,7 +93,8 @@ if step == "prepare":
         if macro is None:
             print(f"Error: no macro cell {macro_name} in {source}")
             sys.exit(1)
-        drawn = [name for name, (layer, _, _) in FILLED.items() if not region_of(layout, macro, layer).is_empty()]
+        drawn = [name for name, (layer, _, _) in FILLED.items()
+                 if not region_of(layout, macro, layer).is_empty() or not region_of(layout, macro, (layer[0], 22)).is_empty()]
         count = 0
         for instance in top.each_inst():
             if instance.cell_index != macro.cell_index():
@@ -145,6 +147,37 @@ if step == "prepare":
             keep_out[name] += region
             print(f"{name} fill kept {TOPMETAL_FILL_SPACING} um off the level above over {len(placements)} instances, "
                   f"{100.0 * region.area() / cell_area.area():.1f}% of the cell")
+
+    # Keep metal fill out of the margin that the cell's abstract leaves open, because
+    # the level above may route there
+    abstract = globals().get("abstract", "")
+    if abstract:
+        obstructions = {}
+        layer_name = None
+        with open(abstract) as lef:
+            inside = False
+            for line in lef:
+                fields = line.replace(";", " ").split()
+                if not fields:
+                    continue
+                if fields[0] == "OBS":
+                    inside = True
+                elif inside and fields[0] == "END":
+                    inside = False
+                elif inside and fields[0] == "LAYER":
+                    layer_name = fields[1]
+                elif inside and fields[0] == "RECT":
+                    box = pya.DBox(*[float(value) for value in fields[1:5]]).to_itype(layout.dbu)
+                    obstructions.setdefault(layer_name, pya.Region()).insert(box)
+        metals = [name for name in FILLED if name.startswith("Metal")]
+        if not all(name in obstructions for name in metals):
+            print(f"Error: {abstract} has no obstruction on {[name for name in metals if name not in obstructions]}")
+            sys.exit(1)
+        spacing = um(layout, METAL_FILL_SPACING)
+        for name in metals:
+            region = (pya.Region(die) - obstructions[name]).sized(spacing) & pya.Region(die)
+            keep_out[name] += region
+        print(f"Metal fill kept {METAL_FILL_SPACING} um off the open margin of {abstract}, {100.0 * region.area() / die.area():.1f}% of the cell")
 
     for name, region in keep_out.items():
         if not region.is_empty():

@@ -1,14 +1,15 @@
 #!/bin/bash
 # Fill of one level's GDS
 #
-# Usage: flow/fill.sh UNFILLED FILLED WORK "MACROS" OVERHEAD [FILLER OPTIONS]
+# Usage: flow/fill.sh UNFILLED FILLED WORK "MACROS" OVERHEAD ABSTRACT [FILLER OPTIONS]
 set -euo pipefail
 unfilled=${1:?unfilled GDS}
 filled=${2:?filled GDS}
 work=${3:?work folder}
 macros=${4-}
 overhead=${5-}
-shift 5
+abstract=${6-}
+shift 6
 kit=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout
 tech=$kit/tech
 mkdir -p "$work"
@@ -49,6 +50,9 @@ EOF
   OVERHEAD=$overhead openroad -no_init -no_splash -exit "$work/overhead.tcl" > "$work/overhead.txt" 2>&1 \
     || { tail -20 "$work/overhead.txt"; echo "fill: reading $overhead failed"; exit 1; }
   prepare_options=(-rd overhead="$work/overhead.txt")
+fi
+if [[ -n $abstract ]]; then
+  prepare_options+=(-rd abstract="$abstract")
 fi
 
 # Give the filler a seal ring and keep it off the cells and macros
