@@ -3,7 +3,7 @@
 # Rails tied by via stacks to upright TopMetal1, and TopMetal2 straps as the supply pins
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset $strap_offset
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $upright_strap_pitch -offset $strap_offset
 add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -pitch $strap_pitch -offset $strap_offset
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}

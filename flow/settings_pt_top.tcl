@@ -56,6 +56,11 @@ set macro_facing {*u_buffer* south *u_offsets* north *u_cal* south u_tile* north
 set strap_width 2.20
 set strap_pitch 75.60
 set strap_offset 13.60
+
+# TopMetal1 runs over the tiles, 552 um apart, so half its pitch divides that, and
+# every tile sees its straps at the same place: its own TopMetal1 fill then keeps out
+# of one set of straps instead of four, which left room for 18% of the tile.
+set upright_strap_pitch 73.60
 set sram_strap_width 2.00
 set sram_strap_pitch 20.00
 
