@@ -237,8 +237,8 @@ east group             north edge, Metal4, x = 1,531.20 to 1,581.12 um:
                        ``clk_reg``, ``rst_reg_n`` and the rest of ``reg_*``
 south edge             no pins
 signal routing         Metal2 to Metal5
-power grid             Metal1 rails, TopMetal1 and TopMetal2, Metal5 over the
-                       SRAMs
+power grid             Metal1 rails, TopMetal1 upright every 73.60 um (75.60 um
+                       before release 1.4), TopMetal2, Metal5 over the SRAMs
 supply pins            ``VDD`` and ``VSS``, TopMetal2 straps 2.20 um wide
                        across the core (x = 9.60 to 2,436.00 um), 20 of each,
                        each supply every 75.60 um
@@ -280,14 +280,12 @@ the north edge took a new order.
 Plan no chip routing over the block, because it uses every layer up to
 TopMetal2. Connect the chip grid to the TopMetal2 supply pins.
 
-The block carries no metal fill, so the chip's fill must bring it to the
-kit's minimum densities. ``make density`` gives the figures of each level
-(``runs/density.rst``).
-
-Over the whole top, the layout of the release run has Activ at 32.7%,
-Metal1 at 26.4%, Metal2 to Metal4 at 11.5 to 15%, Metal5 at 30.9% and each
-top metal at 5.8%, against minimums of 35% (25% for the top metals). No layer is
-over its maximum.
+The GDS of both levels carries its own metal and Activ fill, in the level's
+own top cell, drawn by the kit's ``filler.py``. Keep the chip's fill out of
+the block's outline. In the release run the tile came to 33.58% Metal2
+against the kit's minimum of 35%, and the top to 34.44% Activ; every other
+layer of both levels is within the kit's global limits, and no window rule
+fails (``runs/spares.rst``, section Fill and density).
 
 The specification's static IR-drop limit of 3% per rail is shared between
 the levels inside the block, 1.5% for the tiles and 1.5% for the top, because
@@ -311,10 +309,13 @@ Scan
 The block has 17 scan chains. Chain ``k`` runs from ``scan_in[k]`` to
 ``scan_out[k]``. Chains 0 to 15 are clocked by ``clk_core``, and each enters
 a tile chain first. ``scan_in[k]`` drives chain ``k mod 4`` of tile
-``k div 4`` through buffers only, and that chain's output feeds 227 or 228
+``k div 4`` through buffers only, and that chain's output feeds 234 or 235
 flip-flops of the top, the last of which drives ``scan_out[k]``. Chain 16
-holds the 91 ``clk_reg`` flip-flops of the top and passes through no tile. No
-chain crosses between the clocks, so no chain has a lockup latch.
+holds the 95 ``clk_reg`` flip-flops of the top and passes through no tile. No
+chain crosses between the clocks, so no chain has a lockup latch. The spare
+flops of both levels are on the chains of their clock and region like any
+other flop (`Spare cells`_), 14 on each tile chain, so a spare flop that an
+ECO takes is already scanned.
 
 In shift, ``scan_en`` is 1 and both clocks run at 40 ns. The internal resets
 are then held inactive and the SRAM enables are forced off, so a shift neither
@@ -324,23 +325,23 @@ mode.
 =====  =================================  ========  ===================  ==========  =========  ======
 Chain  Ports                              Clock     Tile chain           Tile flops  Top flops  Length
 =====  =================================  ========  ===================  ==========  =========  ======
-0      ``scan_in[0]``, ``scan_out[0]``    clk_core  ``u_tile0`` chain 0  641         227        868
-1      ``scan_in[1]``, ``scan_out[1]``    clk_core  ``u_tile0`` chain 1  641         228        869
-2      ``scan_in[2]``, ``scan_out[2]``    clk_core  ``u_tile0`` chain 2  641         227        868
-3      ``scan_in[3]``, ``scan_out[3]``    clk_core  ``u_tile0`` chain 3  640         228        868
-4      ``scan_in[4]``, ``scan_out[4]``    clk_core  ``u_tile1`` chain 0  641         227        868
-5      ``scan_in[5]``, ``scan_out[5]``    clk_core  ``u_tile1`` chain 1  641         228        869
-6      ``scan_in[6]``, ``scan_out[6]``    clk_core  ``u_tile1`` chain 2  641         227        868
-7      ``scan_in[7]``, ``scan_out[7]``    clk_core  ``u_tile1`` chain 3  640         228        868
-8      ``scan_in[8]``, ``scan_out[8]``    clk_core  ``u_tile2`` chain 0  641         227        868
-9      ``scan_in[9]``, ``scan_out[9]``    clk_core  ``u_tile2`` chain 1  641         228        869
-10     ``scan_in[10]``, ``scan_out[10]``  clk_core  ``u_tile2`` chain 2  641         227        868
-11     ``scan_in[11]``, ``scan_out[11]``  clk_core  ``u_tile2`` chain 3  640         228        868
-12     ``scan_in[12]``, ``scan_out[12]``  clk_core  ``u_tile3`` chain 0  641         227        868
-13     ``scan_in[13]``, ``scan_out[13]``  clk_core  ``u_tile3`` chain 1  641         228        869
-14     ``scan_in[14]``, ``scan_out[14]``  clk_core  ``u_tile3`` chain 2  641         227        868
-15     ``scan_in[15]``, ``scan_out[15]``  clk_core  ``u_tile3`` chain 3  640         228        868
-16     ``scan_in[16]``, ``scan_out[16]``  clk_reg   none                 0           91         91
+0      ``scan_in[0]``, ``scan_out[0]``    clk_core  ``u_tile0`` chain 0  655         234        889
+1      ``scan_in[1]``, ``scan_out[1]``    clk_core  ``u_tile0`` chain 1  655         234        889
+2      ``scan_in[2]``, ``scan_out[2]``    clk_core  ``u_tile0`` chain 2  655         234        889
+3      ``scan_in[3]``, ``scan_out[3]``    clk_core  ``u_tile0`` chain 3  654         234        888
+4      ``scan_in[4]``, ``scan_out[4]``    clk_core  ``u_tile1`` chain 0  655         234        889
+5      ``scan_in[5]``, ``scan_out[5]``    clk_core  ``u_tile1`` chain 1  655         234        889
+6      ``scan_in[6]``, ``scan_out[6]``    clk_core  ``u_tile1`` chain 2  655         234        889
+7      ``scan_in[7]``, ``scan_out[7]``    clk_core  ``u_tile1`` chain 3  654         235        889
+8      ``scan_in[8]``, ``scan_out[8]``    clk_core  ``u_tile2`` chain 0  655         234        889
+9      ``scan_in[9]``, ``scan_out[9]``    clk_core  ``u_tile2`` chain 1  655         234        889
+10     ``scan_in[10]``, ``scan_out[10]``  clk_core  ``u_tile2`` chain 2  655         234        889
+11     ``scan_in[11]``, ``scan_out[11]``  clk_core  ``u_tile2`` chain 3  654         234        888
+12     ``scan_in[12]``, ``scan_out[12]``  clk_core  ``u_tile3`` chain 0  655         234        889
+13     ``scan_in[13]``, ``scan_out[13]``  clk_core  ``u_tile3`` chain 1  655         234        889
+14     ``scan_in[14]``, ``scan_out[14]``  clk_core  ``u_tile3`` chain 2  655         234        889
+15     ``scan_in[15]``, ``scan_out[15]``  clk_core  ``u_tile3`` chain 3  654         235        889
+16     ``scan_in[16]``, ``scan_out[16]``  clk_reg   none                 0           95         95
 =====  =================================  ========  ===================  ==========  =========  ======
 
 The lengths are from the stitching reports of both levels in the release
@@ -351,6 +352,39 @@ the final netlists, the top's with the tile's, on the 17 chains. It shifted
 patterns at 40 ns through every chain, and each chain's output followed its
 input after as many cycles as the table gives. The tile's netlist alone
 passed in the same way through its four chains.
+
+Spare cells
+-----------
+
+Both levels hold spare groups in their base layers, so that a later fix can be
+made as a metal-only ECO on this release (*Momentum stage specification*,
+section Release 1.4). Each group holds two scan flip-flops, fourteen gates,
+four tie cells and two antenna diodes, named ``spare_g<row>_<column>_<kind><n>``.
+Every placed logic cell lies within 150 um, x plus y, of a group's middle.
+
+=====  ======  ===========  ============================================
+Level  Groups  Spare flops  Clock of the spare flops
+=====  ======  ===========  ============================================
+tile   28      56           ``clk_core``, ungated
+top    55      110          ``clk_core``, ungated (106), and ``clk_reg``
+                            beside the register block (4)
+=====  ======  ===========  ============================================
+
+The spare table is the starting point of such an ECO. ``scripts/spare_table.py``
+writes it from each level's final DEF in ``make signoff``, and the tables of
+the release run are committed in ``doc/spares/``: ``pt_tile_spares.tsv`` and
+``pt_top_spares.tsv`` list every spare cell with its group, kind, master and
+position, and for a flop its clock and its chain and place in it. The
+group tables follow.
+
+.. include:: spares/pt_tile_spare_groups.rst
+
+.. include:: spares/pt_top_spare_groups.rst
+
+A spare gate's inputs are on its group's tie cells and its output is open.
+A spare flop loads 0 on every edge in functional mode and shifts in its
+chain in scan mode. Spare cells draw leakage and, for the flops, clock power,
+which the block power of this release includes.
 
 Hand-off views
 --------------

@@ -1176,3 +1176,56 @@ routed database as new wires and vias, and the ``frozen`` check of
 ``signoff`` with ``base_layers`` holds every cell, fill cell and diffusion
 shape to the base. A new wire that breaks an antenna rule takes one of the
 group's diodes.
+
+Sign-off
+~~~~~~~~
+
+``signoff`` is the sign-off of both levels, and ``make signoff`` runs the
+project's own steps only for targets that it does not measure (README,
+section Test and build). The edited copy of the kit's antenna deck and the
+output rank test of the synthesized top are gone, because they repeated the
+``antenna`` check and the ``rtl`` and ``gatesim`` checks. ``scripts/fanout.tcl``
+stays, because the ``electrical`` check skips nets at a constant value, the
+spare groups' tie nets among them, and does not count antenna diodes as
+loads.
+
+The top's ECO stage keeps its antenna margin: a diode beside every gate that
+``check_antennas`` puts within 10% of a cumulative limit of 200 or less where
+no driver's diffusion raises the limit. The margin covers the difference
+between ``check_antennas`` and the kit's deck when only diodes are credited,
+which in release 1.3's first release run read one scan data input at 200.4
+against 200 where ``check_antennas`` gave 197.95. The diodes are placed and
+routed in the ECO stage, and the ``antenna`` check of ``signoff`` judges the
+result.
+
+Fill
+~~~~
+
+Both levels carry their own fill in the GDS, in the level's own top cell,
+drawn by the kit's ``filler.py`` (``flow/fill.sh``). The fill keeps out of
+every cell outline on Activ and GatPoly, and the top keeps its fill off the
+tiles and SRAMs on every layer that they draw or fill. The kit's Metal fill
+is run from a run-time view of its macro at the rules' 0.42 um spacing, on
+several grid origins, with larger squares and strips first on Metal2 and
+Metal3. The tile's TopMetal fill keeps 3 um off the top's straps and vias
+over each of its four instances, which the fill stage reads from the top's
+grid stage. For this, TopMetal1 runs every 73.60 um at the top, so that half
+its pitch divides the tile pitch of 552 um and each tile sees the same
+straps. ``density = true`` in both configurations lets the ``drc`` check of
+``signoff`` judge the kit's density rules on the filled GDS.
+
+Clock and repair
+~~~~~~~~~~~~~~~~
+
+The spare flops add sinks to the ungated trees of both levels. The tree
+builder's delay chains of three or more buffers are thinned after sizing:
+every stage but the last takes ``sg13g2_buf_2``, and stages are taken out
+while the chain is slower than before, so the chain keeps its delay. A chain
+stage at ``sg13g2_buf_8`` took 13.8 to 15.4 uW on the workload.
+
+The top's ECO stage runs twice, the second time on the first one's extracted
+routes. In the first build with spares, the incremental route of the first
+round took one net of the output stage round a detour (0.060 to 0.110 pF,
+setup 0.621 to 0.003 ns on the flow's extraction) and left a clock leaf of
+three spare groups and a register bank at 177 ps at the typical corner. The
+second round repaired both with 96 cells and 183 nets routed again.

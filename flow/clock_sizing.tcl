@@ -242,7 +242,9 @@ proc cell_distance {a b} {
 # chain is slower than it was and no hop grows past 200 um. At the trunk size a chain
 # stage took 13.8 to 15.4 uW on the workload, 1.7 mW of the block's 101.1 mW in release
 # 1.4's first build. Thinning every chain of clock buffers, the band copies included,
-# left the top's branch means 1.2 ns apart, which balancing could not close.
+# left the top's branch means 1.2 ns apart, which balancing could not close, and
+# thinning the delay chains alone raised the top's spread on the global routes from
+# 0.349 to 0.497 ns and its mean insertion to 4.152 ns, so only the tile thins them.
 proc thin_delay_chains {size tolerance} {
   set chains {}
   foreach inst [[ord::get_db_block] getInsts] {

@@ -170,7 +170,6 @@ if {$clock_bands ne "none"} {
 estimate_parasitics -placement
 set tree_built [clock_arrivals clk_core]
 set sizing [list [split_mixed_stages sg13g2_buf_2] [size_clock_levels sg13g2_buf_8 sg13g2_buf_2]]
-lappend sizing [thin_delay_chains sg13g2_buf_2 0.03]
 lappend sizing {*}[balance_leaves 0.015 6]
 lappend sizing [balance_leaf_ends 0.015]
 lappend sizing {*}[balance_leaves 0.015 3]

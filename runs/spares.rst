@@ -89,3 +89,78 @@ buffers in place.
 ``scripts/fanout.tcl`` printed ``[WARNING STA-0101] object 'NULL' not
 found`` 392 times on the tile, once for each spare gate, whose output has no
 net. It now counts such an output as a net with no load.
+
+Fill and density
+----------------
+
+Both levels now carry the kit's fill in their GDS (``flow/fill.sh``, the
+kit's ``filler.py`` on run-time views of its macros), and the ``drc`` check
+of ``signoff`` runs the kit's density rules on the filled GDS (``density =
+true`` under ``[decks]``). The unfilled figures are those of release 1.3's
+own density runs (``runs/density.rst``); the filled tile is that of the
+release run of f40191d.
+
+==========  ===========  ==============  ==============
+Layer       Limits (%)   Tile unfilled   Tile filled
+==========  ===========  ==============  ==============
+Activ       35 to 55     34.71           35.56
+GatPoly     15 or more   21.20           21.17
+Metal1      35 to 60     28.28           35.71
+Metal2      35 to 60     9.82            33.58
+Metal3      35 to 60     8.60            41.11
+Metal4      35 to 60     8.60            37.97
+Metal5      35 to 60     46.75           46.75
+TopMetal1   25 to 70     0               30.33
+TopMetal2   25 to 70     0               31.90
+==========  ===========  ==============  ==============
+
+The kit's Metal fill as shipped, at its stock spacing on one grid, gave the
+routed tile 14.6% Metal2. At the rules' 0.42 um on several grid origins it
+gave 27.86%. Each of the kit's squares reaches the full spacing past its
+right and top edges, so a square needed 0.84 um of clearance from the wires
+there: Metal2 and Metal3 fill now takes a margin of 0.21 um all round, and
+places 4.58 um squares and 1 x 4.58 um strips along the routing direction
+ahead of the kit's squares, which gave 35.48%. The same on Metal5 gave
+70.9%, over its 60% maximum, so Metal1, Metal4 and Metal5 keep the kit's
+squares. The top then routed Metal3 in the 4.4 um margin that the tile's
+LEF leaves open, beside tile fill (M3Fil.c), so the tile's fill keeps out of
+that margin, and Metal2 fell to 34.06% (33.58% on the release run's tile).
+That item stands in ``signoff/pending``.
+
+The tile's TopMetal fill keeps 3 um off the top's straps and vias, taken
+from the top's grid stage for all four instances. TopMetal2 runs east to
+west and crosses every tile at the same height, so its keep-out covers
+21.8% of the tile. TopMetal1 ran every 75.60 um, and the tile pitch of
+552 um is no multiple of its half pitch, so the four instances' straps fell
+at four places in the tile and their keep-outs covered 81.7% of it; no fill
+could reach 25%. The top's TopMetal1 now runs every 73.60 um, half of which
+divides 552 um, and the tile's TopMetal1 fill reaches 30.33%. The top's
+supply pins are its TopMetal2 straps, which keep their pitch.
+
+The top stays under the Activ minimum (AFil.g), which also stands in
+``signoff/pending``. Activ fill may go only where there is no cell and no
+macro: the die's edge outside the core, the halos of the tiles and SRAMs,
+and gaps between rows, 192,700 um2 in all. The kit's footprint of
+5 x 3.4 um places 53,000 um2 of Activ there, and 35% needs about 74,000 um2.
+Trials of the kit's macro on release 1.3's top gave:
+
+==========================================================  ==========
+Activ and GatPoly fill                                      Top Activ
+==========================================================  ==========
+the kit's grid (in the flow)                                34.44%
+several origins                                             35.14%
+several origins, footprint widened by 0.4 um and 0.21 um    34.58%
+the kit's grid, then further passes clear of placed fill    34.76%
+==========================================================  ==========
+
+On several origins the GatPoly fill of neighbouring footprints comes within
+0.8 um of each other in 840 places (GFil.c), because the kit's GatPoly fill
+spans the whole footprint. The other trials are clean but stay under 35%.
+The halos beside the tiles leave strips about 3.5 um wide, in which the
+5 um footprint does not fit.
+
+``filler.py`` took 2 min 12 s and 1.8 GB on the tile in the release run.
+While the top fills a tile or an SRAM only on layers that the block neither
+draws nor fills, its own drc treats the tile as a checked block only when the
+tile's drc passes. With the tile's Metal2 open, the top's drc reads the
+tile's contents too.

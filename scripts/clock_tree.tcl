@@ -194,6 +194,7 @@ proc sink_group {pin} {
     output        {^(u_output\.|trk_data|trk_valid)}
     regs          {^(u_regs\.|acknowledge|depth|run_copy)}
     regport       {^(u_regport\.|reg_ack|reg_rdata|request)}
+    spares        {^spare_g}
   } {
     if {[regexp $pattern $name]} {
       return $group
@@ -383,7 +384,7 @@ foreach pin $sinks {
 close $listing
 
 # Print one row a clock and group
-set order [concat all $tiles {feeders holding sequencer output regs regport synchronizers reset_tree SRAMs} \
+set order [concat all $tiles {feeders holding sequencer output regs regport spares synchronizers reset_tree SRAMs} \
   tile_registers top_registers]
 foreach clock $clocks {
   if {![dict exists $arrivals "$clock all"]} {
