@@ -135,11 +135,13 @@ set route_start [clock seconds]
 detailed_route -output_drc $out/9_route_drc.rpt -verbose 1
 
 # Repair what antennas the detailed routes still break, and route those nets again, up
-# to three times. One round left one net of 24 on a release 1.2 top.
+# to five times. One round left one net of 24 on a release 1.2 top, and three left one
+# of 33 on release 1.4's (33, 5, 2, 1). A net still left goes to the ECO stage, whose
+# own antenna repair covers the whole top and which stops on any net it leaves.
 tee -variable antenna_log [list check_antennas -report_file $out/9_route_antenna.rpt]
 regexp {Found (\d+) net violations} $antenna_log -> antenna_nets
 set antenna_nets_routed $antenna_nets
-for {set round 0} {$antenna_nets > 0 && $round < 3} {incr round} {
+for {set round 0} {$antenna_nets > 0 && $round < 5} {incr round} {
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
   detailed_route -output_drc $out/9_route_drc.rpt -verbose 1
   tee -variable antenna_log [list check_antennas -report_file $out/9_route_antenna.rpt]
@@ -167,6 +169,6 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -f
   -digits 3 -scenes fast >> $out/9_route_paths.rpt
 write_db $out/9_route.odb
 save_layout_image $out/9_route.png
-if {$violations > 0 || $antenna_nets > 0} {
-  error "$violations routing violations and $antenna_nets antenna nets remain"
+if {$violations > 0} {
+  error "$violations routing violations remain"
 }
