@@ -9,7 +9,7 @@ below a programmed threshold for its superlayer is dropped at the input. Four
 instances of the triplet tile ``pt_tile`` are placed inside it and need no
 action from you.
 
-These notes are for release 1.3 and list what the chip must provide and what
+These notes are for release 1.4 and list what the chip must provide and what
 it can rely on. The ports, word formats, cycle timing and register map are
 defined in the document *Interface*, and the design is described in the
 *Momentum stage specification*. Release 1.3 has the function and RTL of
@@ -23,6 +23,15 @@ width from the specification's aspect ratio, so the die is
 2,445.60 x 1,530.90 um against 2,529.12 x 1,481.76 um in release 1.2, and the
 pins moved with the edges. The tile is unchanged. Take the LEF view of release
 1.3. `Floorplan`_ lists what moved.
+
+Release 1.4 keeps the ports, outlines and pins of release 1.3 and adds spare
+cell groups and metal fill (`Spare cells`_). Its GDS and LEF supersede release
+1.3's. It is not signed off: the items in ``signoff/pending`` are open, among
+them the flat skew and flat timing across the hierarchy, so the clock figures
+below are those of release 1.3's release run until they close. The first
+build of release 1.4 gave a mean ``clk_core`` insertion at the top's registers
+of 3.722 ns at slow and 1.530 ns at fast, within 0.10 ns of the interface
+figures of release 1.2, and a flat skew of 0.398 ns at slow.
 
 Ports and timing budgets
 ------------------------
@@ -282,10 +291,11 @@ TopMetal2. Connect the chip grid to the TopMetal2 supply pins.
 
 The GDS of both levels carries its own metal and Activ fill, in the level's
 own top cell, drawn by the kit's ``filler.py``. Keep the chip's fill out of
-the block's outline. In the release run the tile came to 33.58% Metal2
-against the kit's minimum of 35%, and the top to 34.44% Activ; every other
-layer of both levels is within the kit's global limits, and no window rule
-fails (``runs/spares.rst``, section Fill and density).
+the block's outline. The tile comes to 33.58% Metal2 against the kit's
+minimum of 35%, with every other layer within the kit's limits, and the
+top's own fill gave release 1.3's top 34.44% Activ against 35%
+(``runs/spares.rst``, section Fill and density). The chip's fill cannot
+raise either inside the block; both items stand in ``signoff/pending``.
 
 The specification's static IR-drop limit of 3% per rail is shared between
 the levels inside the block, 1.5% for the tiles and 1.5% for the top, because
@@ -371,8 +381,9 @@ top    55      110          ``clk_core``, ungated (106), and ``clk_reg``
 =====  ======  ===========  ============================================
 
 The spare table is the starting point of such an ECO. ``scripts/spare_table.py``
-writes it from each level's final DEF in ``make signoff``, and the tables of
-the release run are committed in ``doc/spares/``: ``pt_tile_spares.tsv`` and
+writes it from each level's final DEF in ``make signoff``. The tables in
+``doc/spares/`` are generated files, each naming the DEF that it was written
+from: ``pt_tile_spares.tsv`` and
 ``pt_top_spares.tsv`` list every spare cell with its group, kind, master and
 position, and for a flop its clock and its chain and place in it. The
 group tables follow.

@@ -355,3 +355,61 @@ Open items
   of the trunk works around them.
 - The offset-table proof covers one feeder, in functional mode.
 
+
+Release 1.4
+===========
+
+Release 1.4 is release 1.3 with spare groups in the base layers of both
+levels, the kit's fill in both GDS, and sign-off by ``signoff`` with the
+project's own steps only for what it does not measure (*Specification*,
+section Release 1.4). The RTL, constraints, benches, outlines and pins are
+those of release 1.3. Release 1.4 is not signed off: five items stand in
+``signoff/pending``. ``runs/spares.rst`` records the runs.
+
+Runs
+----
+
+========================  ==========  =======================================================
+Run                       Commit      Result
+========================  ==========  =======================================================
+first build with          0b13946 to  tile and top built with spares; on the top the first
+spares (development)      ee37b8e     ECO round left setup at 0.174 ns, a clock leaf at
+                                      177 ps and one pin at 304 fF, which a second ECO
+                                      round cleared (setup 0.341 ns, hold 0.070 ns);
+                                      block power 101.15 mW, flat skew 0.398 ns, flat
+                                      setup 0.176 ns and hold 0.046 ns
+release run               f40191d     stopped in the top's ECO stage: thinning the
+                                      top's delay chains gave a spread of 0.497 ns and a
+                                      mean insertion of 4.152 ns on the global routes;
+                                      the tile ended ``SIGNOFF OPEN pt_tile: 27 passed;
+                                      open: drc`` (Metal2 density 33.58%)
+release run               c98abb7     the tile as before; the top's route stage stopped
+                                      with 1 antenna net of 33 left after three repair
+                                      rounds, so 14 of the steps after it failed for
+                                      want of the top
+release run               34e87aa     up to five antenna rounds at route, a net left to
+                                      the ECO stage; see below
+``make prove-mutants``    c98abb7     6 proofs passed, each within its limit
+``make test``, fresh      c98abb7     "ci: 6 passed, 0 failed", 295 s
+clone, empty ``HOME``
+========================  ==========  =======================================================
+
+The proofs took ``tile_outer_match`` 450 s (limit 900 s), ``output_rank_order``
+42 s (600 s), ``output_index_mask`` 11 s (300 s), ``cal_read_enable`` 21 s
+(600 s), ``busy_rule`` 643 s (2,400 s) and ``feeder_read_enable`` 4 s (600 s),
+beside a release run. The proofs and the test read only the RTL, the benches
+and the proof files, which 34e87aa leaves as they are in c98abb7.
+
+Open items
+----------
+
+- ``pt_tile:drc:rule/M2.j``: Metal2 global density 33.58% on the filled tile.
+- ``pt_top:drc:rule/AFil.g``: Activ global density 34.44% on the filled top
+  (release 1.3's top with this fill).
+- ``pt_top:goals:power_mw``: 101.15 mW against 100 mW, of which the spare
+  flops and their ungated clock branches take about 4.5 mW.
+- ``pt_top.clock_tree``: flat skew 0.398 ns against 0.35 ns.
+- ``pt_top.flat_timing``: flat setup 0.176 ns and hold 0.046 ns against 0.20
+  and 0.05 ns.
+- The tree builder's delay chains at the top remain; thinning them there
+  upset the top's balance.

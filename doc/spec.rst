@@ -1217,11 +1217,13 @@ straps. ``density = true`` in both configurations lets the ``drc`` check of
 Clock and repair
 ~~~~~~~~~~~~~~~~
 
-The spare flops add sinks to the ungated trees of both levels. The tree
-builder's delay chains of three or more buffers are thinned after sizing:
-every stage but the last takes ``sg13g2_buf_2``, and stages are taken out
-while the chain is slower than before, so the chain keeps its delay. A chain
-stage at ``sg13g2_buf_8`` took 13.8 to 15.4 uW on the workload.
+The spare flops add sinks to the ungated trees of both levels. In the tile,
+the tree builder's delay chains of three or more buffers are thinned after
+sizing: every stage but the last takes ``sg13g2_buf_2``, and stages are taken
+out while the chain is slower than before, so the chain keeps its delay. A
+chain stage at ``sg13g2_buf_8`` took 13.8 to 15.4 uW on the workload. The top
+keeps its chains, because thinning them there raised the spread of its tree
+on the global routes from 0.349 to 0.497 ns (``runs/spares.rst``).
 
 The top's ECO stage runs twice, the second time on the first one's extracted
 routes. In the first build with spares, the incremental route of the first

@@ -17,8 +17,11 @@ and its routed top runs, judged by the timing checks of ``signoff`` alone, so
 that their DRC count is not given (``a13-J`` is the ECO and final stages of
 319002d on the first release run's routed top); ``r13-release`` is release
 1.3's first release run, of e522e2e, and ``r13-release2`` its release run,
-of 319002d. A dash marks a figure that the stage does
-not give or that the run did not keep.
+of 319002d. Rows ``s14-`` are the first build of release 1.4 with spares,
+before and after the top's second ECO round, and rows ``r14-`` its release
+runs, of f40191d (stopped in the top's ECO stage) and c98abb7 (stopped at the
+top's route stage); their tile rows are the same run (``spares.rst``). A dash
+marks a figure that the stage does not give or that the run did not keep.
 
 ============  =======  ============  ======  ======  ======  ===============  ========  ===  =======  ========================
 Run           Level    Stage         WNS     TNS     Hold    GR / extr.       Overflow  DRC  Area     Record
@@ -83,4 +86,10 @@ r13-release   pt_top   sign-off      +0.494  0       +0.130  +0.430 / +0.461  0 
 a13-J         pt_top   sign-off      +0.492  0       +0.130  +0.430 / +0.461  0         --   435,754  ``aspect.rst``
 r13-release2  pt_tile  sign-off      +1.259  0       +0.084  --               0         0    288,390  ``aspect.rst``
 r13-release2  pt_top   sign-off      +0.492  0       +0.130  +0.430 / +0.461  0         0    435,754  ``aspect.rst``
+s14-build     pt_tile  sign-off      +1.237  0       +0.099  --               0         0    297,930  ``spares.rst``
+s14-build     pt_top   sign-off      +0.174  0       +0.148  +0.234 / -0.076  0         --   455,061  ``spares.rst``
+s14-eco2      pt_top   sign-off      +0.341  0       +0.070  +0.234 / -0.076  0         --   --       ``spares.rst``
+r14-f40191d   pt_top   global route  +0.342  0       +0.146  +0.342 / --      0         --   --       ``spares.rst``
+r14-c98abb7   pt_tile  sign-off      +1.266  0       +0.079  --               0         0    297,850  ``spares.rst``
+r14-c98abb7   pt_top   detail route  +0.333  0       +0.225  +0.333 / --      0         --   433,798  ``spares.rst``
 ============  =======  ============  ======  ======  ======  ===============  ========  ===  =======  ========================

@@ -90,6 +90,83 @@ buffers in place.
 found`` 392 times on the tile, once for each spare gate, whose output has no
 net. It now counts such an output as a net with no load.
 
+The release run of c98abb7 stopped at the top's route stage::
+
+   [INFO ANT-0002] Found 1 net violations.
+   Error: route_pt_top.tcl, 172 0 routing violations and 1 antenna nets remain
+
+Its three rounds of antenna repair after detailed routing had taken the
+antenna nets from 33 to 5, 2 and 1. The stage now runs up to five rounds and
+leaves a net that is still left to the ECO stage, whose antenna repair covers
+the whole top and which stops on any net it leaves (34e87aa).
+
+Cost in timing, clock and power
+-------------------------------
+
+The first build with spares (commits 0b13946 to 97ddf96, a development
+build) gave the top, on ``signoff --only
+corners,parasitics,slack,clocks,electrical,power,goals``::
+
+   FAIL  electrical   17 of 19 items passed
+     fail capacitance/func/slow_1p08V_125C: 1 pins over; worst
+       gen_feeder[0].u_feeder.offset_entry[11]$_DFF_P_/Q 304.1 fF (at most 300)
+   FAIL  clocks       14 of 16 items passed
+     fail slew/func/typ_1p20V_25C: 176.59 ps (at most 150),
+       gen_holding[2].u_holding.burst_pick[3]$_DFF_PN0_/CLK; 19 of 3841 pins over
+     fail setup_slack_ns: 0.17361 (at least 0.2)
+
+The ECO stage's incremental route had taken one net of the output stage
+round a detour: ``_14657_/Y`` (a ``sg13g2_nand4_1``) went from 0.060 pF and
+0.621 ns of setup on the routed top to 0.110 pF and 0.003 ns after the ECO,
+with the same two pins. The clock leaf ``clknet_leaf_171_clk_core_regs``, a
+``sg13g2_buf_2``, drove two registers of a holding bank and the flops of
+three spare groups over 215 um. A second ECO round on the first one's
+extracted routes (``9_eco2``) changed 96 cells and routed 183 nets again,
+and the same checks then passed: setup 0.341 ns and hold 0.070 ns at the top,
+clock slews and capacitances within their limits.
+
+The project's own steps on that build, with the tile of the same run:
+
+================================  ==========  ==========  =========
+Figure                            Target      1.3         1.4 build
+================================  ==========  ==========  =========
+block power on the workload       100 mW      96.64 mW    101.15 mW
+tile power                        --          11.35 mW    12.14 mW
+top's own power                   --          51.24 mW    52.58 mW
+``clk_core`` flat skew, slow      0.35 ns     0.344 ns    0.398 ns
+flat setup, slow                  0.20 ns     0.319 ns    0.176 ns
+flat hold, fast                   0.05 ns     0.075 ns    0.046 ns
+================================  ==========  ==========  =========
+
+In a tile the 56 spare flops take 0.33 mW and the tree grew by 0.50 mW
+(700 to 730 clock cells, 13 more ``sg13g2_buf_8`` trunk stages and 13 more
+``sg13g2_buf_8`` leaves, which balancing gave the spare leaves at the edge of
+the core). At the top the 110 spare flops take 0.63 mW and the tree 0.50 mW
+more. Four reductions were tried on the clock trees, where the spares' cost
+lies:
+
+- Chain stages (a clock buffer driving one other within 150 um) at
+  ``sg13g2_buf_4``: the top's mean insertion at the tree rose from 3.56 to
+  4.09 ns, beyond what the trim ahead of the trunk can take back.
+- Every chain of clock buffers thinned, stages taken out while the chain was
+  slower than before: the top's branch means came out 1.2 ns apart and
+  balancing left a spread of 0.94 ns.
+- The tree builder's delay chains alone thinned (``thin_delay_chains``):
+  16 of 74 stages out at the top in a trial, about 0.8 mW, but in the release
+  run of f40191d the top's spread on the global routes rose to 0.497 ns and
+  its mean insertion to 4.152 ns (0.349 and 3.791 ns in the first build,
+  without the thinning), and that run was stopped. The tile keeps the thinning, which
+  takes one stage out of its one chain.
+- Power recovery in the tile's repair (``repair_timing -recover_power``):
+  77 cells resized, area -0.1%, and the tile's setup at the tree fell from
+  0.634 to 0.406 ns, so it was not kept.
+
+The block power, the flat skew and the flat timing therefore stand in
+``signoff/pending``. The flat skew is set by the top's earliest sinks (the
+reset tree at 3.510 ns and holding registers at 3.518 ns, against 3.597 ns in
+release 1.3) and the latest tile (u_tile2 at 3.907 ns). Trimming the
+earliest top leaves on the extracted routes was not tried.
+
 Fill and density
 ----------------
 
