@@ -27,11 +27,12 @@ pins moved with the edges. The tile is unchanged. Take the LEF view of release
 Release 1.4 keeps the ports, outlines and pins of release 1.3 and adds spare
 cell groups and metal fill (`Spare cells`_). Its GDS and LEF supersede release
 1.3's. It is not signed off: the items in ``signoff/pending`` are open, among
-them the flat skew and flat timing across the hierarchy, so the clock figures
-below are those of release 1.3's release run until they close. The first
-build of release 1.4 gave a mean ``clk_core`` insertion at the top's registers
-of 3.722 ns at slow and 1.530 ns at fast, within 0.10 ns of the interface
-figures of release 1.2, and a flat skew of 0.398 ns at slow.
+them the flat skew across the hierarchy, so the clock table below stays that
+of release 1.3's release run until they close. The release run of release 1.4
+(34e87aa) gave a mean ``clk_core`` insertion at the top's registers of
+3.701 ns at slow and 1.518 ns at fast, within 0.10 ns of the interface
+figures of release 1.2, a mean ``clk_reg`` insertion of 0.866 and 0.348 ns,
+and a flat skew of 0.351 ns at slow.
 
 Ports and timing budgets
 ------------------------

@@ -364,7 +364,7 @@ levels, the kit's fill in both GDS, and sign-off by ``signoff`` with the
 project's own steps only for what it does not measure (*Specification*,
 section Release 1.4). The RTL, constraints, benches, outlines and pins are
 those of release 1.3. Release 1.4 is not signed off: five items stand in
-``signoff/pending``. ``runs/spares.rst`` records the runs.
+``signoff/pending``, and its release run is that of 34e87aa. ``runs/spares.rst`` records the runs.
 
 Runs
 ----
@@ -387,8 +387,15 @@ release run               c98abb7     the tile as before; the top's route stage 
                                       with 1 antenna net of 33 left after three repair
                                       rounds, so 14 of the steps after it failed for
                                       want of the top
-release run               34e87aa     up to five antenna rounds at route, a net left to
-                                      the ECO stage; see below
+release run               34e87aa     ``THREADS=10``, 105 minutes: ``SIGNOFF OPEN
+                                      pt_tile: 27 passed; open: drc``, ``SIGNOFF FAIL
+                                      pt_top: 26 passed; failed: lvs; open: drc, levels,
+                                      goals``, ``signoff steps: 2 failed`` (the top's
+                                      sign-off and the flat clock report)
+``--release``, tile       34e87aa     ``SIGNOFF FAIL pt_tile: 28 passed; failed: drc``,
+                                      since a release run takes no pending item
+``make handoff``,         34e87aa     both levels built and read back with the filled
+``make check-handoff``                GDS; every bad case caught
 ``make prove-mutants``    c98abb7     6 proofs passed, each within its limit
 ``make test``, fresh      c98abb7     "ci: 6 passed, 0 failed", 295 s
 clone, empty ``HOME``
@@ -400,16 +407,27 @@ The proofs took ``tile_outer_match`` 450 s (limit 900 s), ``output_rank_order``
 beside a release run. The proofs and the test read only the RTL, the benches
 and the proof files, which 34e87aa leaves as they are in c98abb7.
 
+In the release run of 34e87aa the top's route stage took its antenna nets from
+33 to none within its five rounds, and its second ECO round changed 77
+cells and routed 155 nets again. The top met its own setup (+0.441 ns) and
+hold (+0.154 ns) and, flat across the hierarchy, setup (+0.366 ns) and hold
+(+0.060 ns); the first build had missed the flat figures (0.176 and
+0.046 ns). The mean ``clk_core`` insertion at the top's registers came to
+3.701 ns at slow and 1.518 ns at fast. The block holds 83,370 placed cells,
+and every spare check passed (farthest logic cell 131.6 um in the tile and
+146.4 um at the top). The scan shift simulation passed through all 14,317
+flops of the final netlists.
+
 Open items
 ----------
 
 - ``pt_tile:drc:rule/M2.j``: Metal2 global density 33.58% on the filled tile.
-- ``pt_top:drc:rule/AFil.g``: Activ global density 34.44% on the filled top
-  (release 1.3's top with this fill).
-- ``pt_top:goals:power_mw``: 101.15 mW against 100 mW, of which the spare
+- ``pt_top:drc:rule/AFil.g``: Activ global density 34.67% on the filled top.
+- ``pt_top:lvs:inside/pt_tile``: the top's lvs takes the tile as clean only
+  once the tile's own run passes, which waits on its Metal2 density.
+- ``pt_top:goals:power_mw``: 100.74 mW against 100 mW, of which the spare
   flops and their ungated clock branches take about 4.5 mW.
-- ``pt_top.clock_tree``: flat skew 0.398 ns against 0.35 ns.
-- ``pt_top.flat_timing``: flat setup 0.176 ns and hold 0.046 ns against 0.20
-  and 0.05 ns.
+- ``pt_top.clock_tree``: flat skew 0.351 ns against 0.35 ns, from the two
+  flops of spare group g0_18 at 3.486 ns; the next sink is at 3.547 ns.
 - The tree builder's delay chains at the top remain; thinning them there
   upset the top's balance.

@@ -19,8 +19,8 @@ that their DRC count is not given (``a13-J`` is the ECO and final stages of
 1.3's first release run, of e522e2e, and ``r13-release2`` its release run,
 of 319002d. Rows ``s14-`` are the first build of release 1.4 with spares,
 before and after the top's second ECO round, and rows ``r14-`` its release
-runs, of f40191d (stopped in the top's ECO stage) and c98abb7 (stopped at the
-top's route stage); their tile rows are the same run (``spares.rst``). A dash
+runs, of f40191d (stopped in the top's ECO stage), c98abb7 (stopped at the
+top's route stage) and 34e87aa, whose tiles are the same (``spares.rst``). A dash
 marks a figure that the stage does not give or that the run did not keep.
 
 ============  =======  ============  ======  ======  ======  ===============  ========  ===  =======  ========================
@@ -92,4 +92,6 @@ s14-eco2      pt_top   sign-off      +0.341  0       +0.070  +0.234 / -0.076  0 
 r14-f40191d   pt_top   global route  +0.342  0       +0.146  +0.342 / --      0         --   --       ``spares.rst``
 r14-c98abb7   pt_tile  sign-off      +1.266  0       +0.079  --               0         0    297,850  ``spares.rst``
 r14-c98abb7   pt_top   detail route  +0.333  0       +0.225  +0.333 / --      0         --   433,798  ``spares.rst``
+r14-release   pt_tile  sign-off      +1.266  0       +0.079  --               0         0    297,850  ``spares.rst``
+r14-release   pt_top   sign-off      +0.441  0       +0.154  +0.333 / --      0         --   457,358  ``spares.rst``
 ============  =======  ============  ======  ======  ======  ===============  ========  ===  =======  ========================

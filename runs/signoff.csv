@@ -1,33 +1,33 @@
 name,figure,value
 pt_tile,bench_tile_latency_cycles,52
-pt_tile,cell_area_um2,288390
+pt_tile,cell_area_um2,297854
 pt_tile,core_area_um2,465865
 pt_tile,die_area_um2,491543
 pt_tile,excepted_endpoints,0
 pt_tile,exceptions,2
-pt_tile,hold_slack_ns,0.083583
+pt_tile,hold_slack_ns,0.078745
 pt_tile,period_ns,7.5
-pt_tile,power_mw,11.3489
-pt_tile,setup_slack_ns,1.25934
+pt_tile,power_mw,12.1276
+pt_tile,setup_slack_ns,1.26578
 pt_tile,synth_cells,14261
-pt_tile,timed_endpoints,10474
-pt_tile,wire_length_um,573000
+pt_tile,timed_endpoints,10586
+pt_tile,wire_length_um,593626
 pt_top,bench_event_cycles,32
 pt_top,bench_traffic_from_ns,334432
 pt_top,bench_traffic_to_ns,377333
-pt_top,cell_area_um2,435754
+pt_top,cell_area_um2,457358
 pt_top,core_area_um2,3.67789e+06
 pt_top,die_area_um2,3.74397e+06
 pt_top,excepted_endpoints,332
 pt_top,exceptions,10
-pt_top,hold_slack_ns,0.130165
+pt_top,hold_slack_ns,0.15372
 pt_top,max_delays_ns,47.5
 pt_top,period_ns,7.5
-pt_top,power_mw,96.639
-pt_top,setup_slack_ns,0.491508
+pt_top,power_mw,100.739
+pt_top,setup_slack_ns,0.440523
 pt_top,synth_cells,16675
-pt_top,timed_endpoints,16608
-pt_top,wire_length_um,2.06884e+06
+pt_top,timed_endpoints,16818
+pt_top,wire_length_um,2.13629e+06
 pt_top_quality_cut,bench_event_cycles,32
 pt_top_quality_cut,bench_traffic_from_ns,334432
 pt_top_quality_cut,bench_traffic_to_ns,377333

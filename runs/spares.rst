@@ -161,8 +161,12 @@ lies:
   77 cells resized, area -0.1%, and the tile's setup at the tree fell from
   0.634 to 0.406 ns, so it was not kept.
 
-The block power, the flat skew and the flat timing therefore stand in
-``signoff/pending``. The flat skew is set by the top's earliest sinks (the
+The release run of 34e87aa, with the same tile and without the top's
+thinning, gave a block power of 100.74 mW (4 x 12.13 + 52.23 mW), a flat
+skew of 0.351 ns, and flat setup and hold of +0.366 and +0.060 ns, so only
+the power and the skew stay in ``signoff/pending``. The skew runs from the
+two flops of spare group g0_18 (3.486 ns) to a holding register (3.837 ns);
+the next earliest sink is at 3.547 ns. The flat skew is set by the top's earliest sinks (the
 reset tree at 3.510 ns and holding registers at 3.518 ns, against 3.597 ns in
 release 1.3) and the latest tile (u_tile2 at 3.907 ns). Trimming the
 earliest top leaves on the extracted routes was not tried.
@@ -241,3 +245,10 @@ While the top fills a tile or an SRAM only on layers that the block neither
 draws nor fills, its own drc treats the tile as a checked block only when the
 tile's drc passes. With the tile's Metal2 open, the top's drc reads the
 tile's contents too.
+
+Pictures
+--------
+
+``runs/pt_top_release_1_4.png`` and ``runs/pt_tile_release_1_4.png`` show the
+final placement of the release run of 34e87aa with the spare groups
+highlighted, drawn by the final stage (``6_final_spares.png``).
