@@ -82,9 +82,10 @@ candidate, as defined in *Interface*.
        times the fanout limit of 24. Cloning the synchronizer stage would let
        parts of the domain leave reset on different cycles.
      - medium
-     - A reset distribution tree of registers follows each synchronizer, with
-       at most 24 loads each and every leaf at the same depth. Data
-       registers qualified by a valid bit carry no reset.
+     - A reset distribution tree of registers follows the core synchronizer,
+       with at most 24 loads each and every leaf at the same depth. The
+       register port side, with few reset pins, is reset straight from its
+       synchronizer. Data registers qualified by a valid bit carry no reset.
      - ``scripts/reg_fanout.tcl`` on the placed databases of both levels, top
        ``test=reset`` at the minimum reset length
    * - 7

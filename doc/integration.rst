@@ -89,8 +89,8 @@ Clock          Frequency  Requirement
 ``clk_core``   133 MHz    the clock of the segment finders and the track
                           merger, because the segment and track ports are
                           synchronous to it
-``clk_reg``    25 MHz     the clock of the register master, asynchronous to
-                          ``clk_core``
+``clk_reg``    25 MHz     the clock of the register master, 40 ns within
+                          5%, at any phase to ``clk_core``
 =============  =========  ===================================================
 
 Balance the chip's clock tree against the insertion delays below, measured
@@ -139,8 +139,9 @@ the branches of the top and the SRAMs.
 Both resets are active low. You may assert them asynchronously and release
 them at any time, because each is synchronized inside the block by a two-flop
 synchronizer in its own domain. Hold each reset for at least its minimum
-length, with both clocks running, since the synchronizers and the reset trees
-need clock edges to clear. *Interface*, section Resets, gives these lengths
+length, with both clocks running, since the synchronizers and the core's reset
+tree need clock edges to clear. ``clk_reg`` may stop while no access is in
+progress, outside a reset. *Interface*, section Resets, gives these lengths
 and what each reset clears.
 
 ==============  ================================
@@ -204,8 +205,8 @@ after the mask on every stream.
 To change a table, a depth or ``QUAL_MIN``, write ``CTRL.RUN`` to 0 first. The
 event that is loading is discarded, and accepted events drain. You can then
 poll ``STATUS.BUSY`` until it is 0, or write at once and rely on the hold. An
-access of this kind that meets ``BUSY`` at 1 is held without acknowledge until
-``BUSY`` falls. That is at most ``L + 22`` core cycles after ``RUN`` is
+access of this kind that meets ``BUSY`` at 1 is held without acknowledge and
+executes at the first edge at which ``BUSY`` reads 0. That is at most ``L + 22`` core cycles after ``RUN`` is
 cleared, with ``L`` the tile latency of *Interface*, section Candidate word,
 which is 68 cycles (about 510 ns) at ``LANES = 2``. The register master's
 time-out must allow for that hold plus the handshake. Such an access made

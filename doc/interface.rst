@@ -2,12 +2,8 @@ Interface
 =========
 
 This document defines what you see at the ports and registers of ``pt_top``
-and ``pt_tile`` in release 1.1. It is the contract that the reference model
-(``model/``) and the testbenches follow. Release 1.1 adds the segment quality
-cut and its register ``QUAL_MIN`` to release 1.0, and section `Quality cut`_
-states how the two releases differ. The model and benches in the repository
-are those of release 1.0, and the patch of release 1.1 adds the cut to copies
-of them (*Momentum stage specification*, section Release 1.1).
+and ``pt_tile``. It is the contract that the reference model (``model/``) and
+the testbenches follow.
 
 Timing is given in rising edges of ``clk_core``. An input is "at edge n" when
 the design samples it at rising edge n, and an output is "at edge n" when it
@@ -49,6 +45,10 @@ Port                   Dir    Width   Description
 
 The segment ports and ``trk_*`` are timed on ``clk_core``. ``reg_*`` are timed
 on ``clk_reg``. In functional mode ``scan_en`` must be 0.
+
+``clk_reg`` has a period of 40 ns within 5%, at any phase to ``clk_core``. It
+may stop while no access is in progress (``reg_req`` low and the last
+``reg_ack`` sampled), outside a reset.
 
 Segment word
 ~~~~~~~~~~~~
@@ -133,6 +133,10 @@ Port                   Dir    Width   Description
 
 Corrected segment (``seg_<layer>_data``): phi in [13:0] and slope in [23:14],
 both two's complement.
+
+``cand_valid`` and ``cand_data`` are 0 from the edge after the first edge that
+samples ``rst_core_n`` low, and a burst can start at the edge after the first
+edge that samples it high.
 
 Burst
 ~~~~~
@@ -238,7 +242,7 @@ current value. The cut adds no edge to any latency and does not change the
 event spacing.
 
 A threshold of 0 cuts nothing, because no quality is below it. With
-``QUAL_MIN`` at 0, its reset value, release 1.1 therefore behaves exactly as
+``QUAL_MIN`` at 0, its reset value, the block therefore behaves exactly as
 release 1.0 at every port, apart from accesses to ``0x000B``. Release 1.0 has
 neither ``QUAL_MIN`` nor the cut. There, ``0x000B`` is an unmapped address,
 and bits [28:25] of the segment word are not read.
@@ -310,11 +314,20 @@ The port is a four-phase handshake on ``clk_reg``.
 3. The master lowers ``reg_req`` after it samples ``reg_ack``. The block takes
    a new request only after it has sampled ``reg_req`` low.
 
-The access executes in the core domain, 3 to 10 ``clk_core`` edges after the
-port samples ``reg_req`` (two synchronizer stages and the execution register),
-or later while a table access is held. A request that is raised while
-either domain is in reset is held by the master and executed once both have
-left reset. The port carries one access at a time.
+The port takes a request at the first ``clk_reg`` edge that samples
+``reg_req`` high, but not before it has seen the core side drop the previous
+acknowledge, which can take until the third edge after the master samples
+``reg_ack``. The access executes in the core domain, 3 to 10 ``clk_core``
+edges after the port takes the request (two synchronizer stages and the
+execution register), or later while it is held under `Access rules (RWT)`_.
+A request that is raised while either domain is in reset is held by the
+master and executed once both have left reset. The port carries one access at
+a time.
+
+The core side acknowledges at the edge at which the access executes, a table
+access three edges later. The master samples ``reg_ack`` at the fourth
+``clk_reg`` edge after that edge, or at the fifth when the first of them comes
+less than one and a half ``clk_core`` periods after it.
 
 Register map
 ~~~~~~~~~~~~
@@ -341,13 +354,15 @@ Address            Name       Acc   Description
 =================  =========  ====  ==========================================
 
 Every other address reads 0 and ignores writes. Unused register bits read 0.
-No read has a side effect.
+No read has a side effect. A read returns the register as it was before its
+execution edge.
 
 The counters are 16 bits wide and saturate at ``0xFFFF``. A write of any value
 clears a counter (RC). The counters and the ALIGN, OVERRUN and OVERFLOW flags
-count only while ``RUN`` is 1, at the aligned edge of the word or close that
-causes them. A clear or write-one-to-clear that executes at the same edge as an
-increment or a flag set wins, so the register reads 0.
+count the words and closes whose aligned edge comes while ``RUN`` is 1. They
+change one edge after the aligned edge of the word or close that causes them.
+A clear or write-one-to-clear that executes at the edge at which an increment
+or a flag set takes effect wins, so the register reads 0.
 
 STATUS:
 
@@ -379,8 +394,8 @@ Case                            Outcome
 ==============================  =============================================
 ``RUN`` = 1                     acknowledged, no effect, reads 0, sets
                                 ``STATUS.CONFIG``
-``RUN`` = 0, ``BUSY`` = 1       held without acknowledge until ``BUSY``
-                                falls, then executed
+``RUN`` = 0, ``BUSY`` = 1       held without acknowledge, executed at the
+                                first edge at which ``BUSY`` reads 0
 ``RUN`` = 0, ``BUSY`` = 0       executed
 depth write of 0                acknowledged, depth unchanged, sets
                                 ``STATUS.CONFIG``
@@ -411,33 +426,42 @@ Reset           Minimum length                   Clears
 ``rst_reg_n``   4 ``clk_reg`` cycles (160 ns)    port side of the handshake
 ==============  ===============================  ==============================
 
-Each reset port clears its two-stage synchronizer asynchronously. The
-synchronizer output is then distributed by a tree of plain registers, three
-deep, in which every leaf is at the same depth, so the logic of a domain enters
-reset three edges after the port falls and leaves it in one edge, five or six
-edges after the port rises. The tile's ``rst_core_n`` pin is driven by the
-second level of the top's tree, and the tile adds the third. SRAM contents are
-kept. Both clocks must run during a reset.
+Each reset port clears its two-stage synchronizer asynchronously. After a
+reset, the edges of its domain are counted from edge 1, the first edge that
+samples the reset port high. That is the first edge after the rise, or the
+second when the rise falls within the recovery time of the first.
 
-A core reset alone ends all events in flight, with no further track word, and
-sets ``RUN`` to 0. From the third edge after ``rst_core_n`` falls,
-``trk_valid`` and ``trk_data`` are 0 until the first track word of an event
-accepted after the reset. An access that the core had not acknowledged is executed
-after the core leaves reset, so an access can execute twice. This is harmless,
-because no access has a side effect that a repeat changes.
+The core's synchronizer output is distributed by a tree of plain registers,
+three deep, in which every leaf is at the same depth. The core logic therefore
+enters reset three edges after ``rst_core_n`` falls and leaves it in one edge,
+at edge 5. The tile's ``rst_core_n`` pin is driven by the second level of the
+top's tree, and the tile adds the third (section `Tile ports`_).
 
-Such an access executes at a fixed edge. Count the core edges from edge 1, the
-first edge that samples ``rst_core_n`` high. That is the first edge after the
-rise, or the second when the rise falls within the recovery time of the first.
-The logic leaves reset at edge 5. When the port has taken the request before
-edge 5, whether before the reset or during it, the access executes at edge 10,
-so a written register holds its new value from edge 10 (a write of
+The port side is reset straight from its synchronizer. It enters reset when
+``rst_reg_n`` falls and, counting ``clk_reg`` edges in the same way, leaves it
+at edge 2 and takes a request from edge 3.
+
+SRAM contents are kept. Both clocks must run during a reset.
+
+A core reset alone ends all events in flight and sets ``RUN`` to 0. From the
+fourth edge after ``rst_core_n`` falls ``trk_valid`` is 0, and from the fifth
+``trk_data`` is 0, until the first track word of an event accepted after the
+reset.
+
+An access that the core had not acknowledged when ``rst_core_n`` falls
+executes after the core leaves reset. When the port has taken the request
+before edge 5, whether before the reset or during it, the access executes at
+edge 10, so a written register holds its new value from edge 10 (a write of
 ``CTRL.RUN`` gives ``R`` = 10 in the fill mask rule). The core side
-acknowledges at edge 10, and ``reg_ack`` is raised by the third rising edge of
-``clk_reg`` after edge 10, so the master samples it at the fourth. A
-``clk_reg`` edge that comes less than half a ``clk_core`` period after edge 10
-can miss the acknowledge, and ``reg_ack`` then comes one ``clk_reg`` cycle
-later.
+acknowledges at edge 10 (edge 13 for a table access), and the master samples
+``reg_ack`` at the fourth or fifth ``clk_reg`` edge after it, as given under
+`Protocol`_.
+
+An access whose ``reg_ack`` the master has not sampled when ``rst_core_n``
+falls can execute again at edge 10, even if it executed before the reset. No
+access has a side effect that a repeat changes, but a write that executes
+again is in force after the reset, so a write of ``CTRL.RUN`` to 1 can leave
+``RUN`` at 1 after a core reset.
 
 A register reset alone abandons the access in progress without an
 acknowledge. It may or may not have executed. The port takes its next request

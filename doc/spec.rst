@@ -53,19 +53,22 @@ Clock         Frequency  Period  Drives
 ``clk_reg``   25 MHz     40 ns   port side of the register handshake
 ============  =========  ======  ==============================================
 
-The two clocks are asynchronous. The register port is the only crossing
+The two clocks are asynchronous, and *Interface*, section Top-level ports,
+gives the tolerance of ``clk_reg``. The register port is the only crossing
 between them. Its request and acknowledge pass through two-flop synchronizers,
 and the address and data buses are held stable while they are qualified, so
 they cross without synchronizers.
 
-Each clock has its own active-low reset (``rst_core_n``, ``rst_reg_n``). The
-port clears a two-flop synchronizer in its own domain asynchronously, and a
-reset distribution tree of plain registers, three levels deep, carries the
-synchronizer output to the logic. Every leaf of a tree is at the same depth,
-so the whole domain enters and leaves reset on one edge. The tree is sized
-below in `Fanout and reset tree`_. Registers whose data is qualified by a
-valid bit carry no reset. The reset timing, what each reset clears and its
-minimum length are given in *Interface*, section Resets.
+Each clock has its own active-low reset (``rst_core_n``, ``rst_reg_n``), which
+clears a two-flop synchronizer in its own domain asynchronously. In the core
+domain a reset distribution tree of plain registers, three levels deep,
+carries the synchronizer output to the logic. Every leaf of the tree is at the
+same depth, so the whole domain enters and leaves reset on one edge. The tree
+is sized below in `Fanout and reset tree`_. The port side of the register
+handshake has few reset pins and is reset straight from its synchronizer.
+Registers whose data is qualified by a valid bit carry no reset. The reset
+timing, what each reset clears and its minimum length are given in
+*Interface*, section Resets.
 
 ======  ===========  =========================  ===============================
 Mode    ``scan_en``  Clocks                     Behaviour
@@ -207,10 +210,11 @@ The port side runs the four-phase handshake on ``clk_reg`` and passes the
 request to the core side, where the access executes. The register file, the
 counters, the depths, ``QUAL_MIN`` and the table access logic are in
 ``clk_core``. Tables and depths are accessed only while ``RUN`` is 0. An
-access with ``RUN`` 0 and ``BUSY`` 1 is held without acknowledge until
-``BUSY`` falls, so a register access never meets a functional read of the
-same SRAM. No register has a side effect on read, so an access that a reset
-causes to execute twice is harmless.
+access with ``RUN`` 0 and ``BUSY`` 1 is held without acknowledge and executes
+at the first edge at which ``BUSY`` reads 0, so a register access never meets
+a functional read of the same SRAM. No register has a side effect on read, so a read or clear that a
+core reset causes to execute twice is harmless. A repeated write is in force
+after the reset (*Interface*, section Resets).
 
 ``QUAL_MIN`` (release 1.1) holds three 4-bit thresholds, one for each feeder.
 It is decoded and read back like the depths and follows the same ``RUN`` and
@@ -243,8 +247,8 @@ Planned figures
 ~~~~~~~~~~~~~~~
 
 The first estimates were made before any synthesis. The corrected planned
-sizes replace them from the first synthesis at ``LANES = 2`` on, and the
-specification's cell ceilings are twice the corrected sizes. The derivations
+sizes replace them from the first synthesis at ``LANES = 2`` on, and
+sign-off's size check allows 1.5 times the corrected sizes. The derivations
 below use the corrected values and are redone when they change.
 
 ============================  ==============  ==============  ==========================
