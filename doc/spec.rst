@@ -70,13 +70,21 @@ Registers whose data is qualified by a valid bit carry no reset. The reset
 timing, what each reset clears and its minimum length are given in
 *Interface*, section Resets.
 
-======  ===========  =========================  ===============================
-Mode    ``scan_en``  Clocks                     Behaviour
-======  ===========  =========================  ===============================
-func    0            ``clk_core`` 7.5 ns,       normal operation
-                     ``clk_reg`` 40 ns
-scan    1            both 40 ns                 shift through every flip-flop
-======  ===========  =========================  ===============================
+===============  ===========  =========================  ===============================
+Mode             ``scan_en``  Clocks                     Behaviour
+===============  ===========  =========================  ===============================
+``func``         0            ``clk_core`` 7.5 ns,       normal operation
+                              ``clk_reg`` 40 ns
+``scan``         1            both 40 ns                 shift through every flip-flop
+``scan_enable``  timed        both 40 ns                 change of ``scan_en`` between
+                                                         shift and capture
+===============  ===========  =========================  ===============================
+
+``func`` and ``scan`` are the operating modes. ``scan_enable`` is a timing
+mode only: ``scan_en`` is an input with the port budget of the shift mode
+instead of a constant, so that setup and hold are checked from the port to
+every scan enable, clock-gate test enable, reset hold-off gate and SRAM enable
+gate that it reaches, at both levels.
 
 Every flip-flop is a mux-D scan flip-flop. Clock gates are the kit's
 ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with the test enable on
@@ -651,12 +659,12 @@ SRAM read to capture register    none      7.5 - 0.225 - 5.5      register at
                                            = 1.8 ns, about 1.3    the macro
                                            ns after derate and    pins
                                            setup
-scan mode, any port, each way    16 ns     40 - 16 = 24 ns        none
+scan modes, any port, each way   16 ns     40 - 16 = 24 ns        none
 ===============================  ========  =====================  ==============
 
 The SRAM figure takes an access of 5.5 ns, a 5% derate on it (0.28 ns) and
 the setup of the capture register (about 0.2 ns). Hold uses an
-uncertainty of 50 ps at the fast corner in both modes.
+uncertainty of 50 ps at the fast corner in every mode.
 
 Note that the port budgets also bound hold. The minimum external delay is 0,
 so at the fast corner the data at a port register must arrive later than the

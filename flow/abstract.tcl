@@ -18,6 +18,10 @@ if {$view eq "lef"} {
   # Read the constraints without the port driver, which the top's own cells replace
   set tile_view 1
   read_constraints $func_sdc
+
+  # Free the scan enable, so that the view carries its setup and hold as the routed
+  # tile's views do
+  unset_case_analysis [get_ports scan_en]
   set_wire_rc_estimates $view
   estimate_parasitics -placement
 

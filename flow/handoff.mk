@@ -1,7 +1,7 @@
 # Hand-off views of both levels, included by the Makefile
 
 HANDOFF ?= $(BUILD)/handoff
-MODES := func scan
+MODES := func scan scan_enable
 
 # Sign-off's RC corners scale the capacitance of the nominal extraction and keep its
 # resistance, so each corner's SPEF is the final one with its capacitance unit scaled

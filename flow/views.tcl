@@ -123,6 +123,11 @@ if {$view eq "lef"} {
   read_constraints $func_sdc
   read_spef $parasitics
 
+  # Free the scan enable, so that the view carries its setup and hold and the level
+  # above can time its change. In the level above's functional and shift modes the
+  # pin is constant, and these arcs are idle.
+  unset_case_analysis [get_ports scan_en]
+
   # The level above derates the instance itself, so the view carries none
   unset_timing_derate
   write_timing_model -library_name ${top_module}_$view -cell_name $top_module $stem\_$view.lib

@@ -17,7 +17,7 @@ for corner in ${HANDOFF_CORNERS-slow typ fast}; do \
   run netlist "$1" "$2" $corner; \
   run model "$1" "$2" $corner; \
 done; \
-for mode in ${HANDOFF_MODES-func scan}; do \
+for mode in ${HANDOFF_MODES-func scan scan_enable}; do \
   run constraints "$1" "$2" $mode; \
 done; \
 if [ -n "$failed" ]; then echo "handoff_timing $1: FAIL at$failed"; exit 1; fi; \
@@ -124,8 +124,8 @@ proc quiet {label command} {
 }
 
 # Port environment of the views: the functional mode's clocks with their trees, no
-# driver, derate or uncertainty, every port at time 0 of each clock, and the outputs
-# loaded as the constraints load them
+# driver, derate or uncertainty, the scan enable free as the views are written, every
+# port at time 0 of each clock, and the outputs loaded as the constraints load them
 proc port_environment {clocks inputs outputs} {
   set names {}
   foreach {name period port} $clocks {
@@ -140,7 +140,6 @@ proc port_environment {clocks inputs outputs} {
     }
     set_clock_groups -asynchronous {*}$groups
   }
-  set_case_analysis 0 [get_ports scan_en]
   set_load 0.020 [get_ports $outputs]
   foreach name $names {
     set_input_delay 0 -clock $name -add_delay [get_ports $inputs]
@@ -150,16 +149,21 @@ proc port_environment {clocks inputs outputs} {
 
 # Setup and hold at each input, and late and early clock to output at each output, for
 # each clock: the worst path, in ns, taken from its slack. With every port at time 0, a
-# setup figure is the period less the slack, and a hold figure the negative slack.
+# setup figure is the period less the slack, and a hold figure the negative slack. An
+# input with paths in several groups, such as the scan enable with setup at the scan
+# enables and recovery at the reset hold-off, keeps the worst of them, as the view does.
 proc port_figures {inputs outputs} {
-  set figures {}
+  set worst [dict create]
   foreach port $inputs {
     foreach {kind delay} {setup max hold min} {
       foreach path [find_timing_paths -from [get_ports $port] -path_delay $delay -group_path_count 1] {
         set clock [get_property $path endpoint_clock]
         set slack [get_property $path slack]
         set value [expr {$kind eq "setup" ? [get_property $clock period] - $slack : -$slack}]
-        lappend figures [list $kind $port [get_name $clock] $value]
+        set key [list $kind $port [get_name $clock]]
+        if {![dict exists $worst $key] || $value > [dict get $worst $key]} {
+          dict set worst $key $value
+        }
       }
     }
   }
@@ -169,9 +173,16 @@ proc port_figures {inputs outputs} {
         set clock [get_property $path endpoint_clock]
         set slack [get_property $path slack]
         set value [expr {$kind eq "output_late" ? [get_property $clock period] - $slack : $slack}]
-        lappend figures [list $kind $port [get_name $clock] $value]
+        set key [list $kind $port [get_name $clock]]
+        if {![dict exists $worst $key] || ($kind eq "output_late" ? $value > [dict get $worst $key] : $value < [dict get $worst $key])} {
+          dict set worst $key $value
+        }
       }
     }
+  }
+  set figures {}
+  dict for {key value} $worst {
+    lappend figures [list {*}$key $value]
   }
   return $figures
 }

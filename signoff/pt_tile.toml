@@ -18,6 +18,11 @@ sdc = ["constraints/pt_tile_func.sdc"]
 name = "scan"
 sdc = ["constraints/pt_tile_scan.sdc"]
 
+# The change of the scan enable between shift and capture, at the shift rate
+[[mode]]
+name = "scan_enable"
+sdc = ["constraints/pt_tile_scan_enable.sdc"]
+
 # Tile pins face registers of the top on both sides, so each side gets half the period
 [[timing.port]]
 name = ["*"]

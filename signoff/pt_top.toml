@@ -23,6 +23,11 @@ sdc = ["constraints/pt_top_func.sdc"]
 name = "scan"
 sdc = ["constraints/pt_top_scan.sdc"]
 
+# The change of the scan enable between shift and capture, at the shift rate
+[[mode]]
+name = "scan_enable"
+sdc = ["constraints/pt_top_scan_enable.sdc"]
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
