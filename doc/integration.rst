@@ -73,7 +73,8 @@ output is launched by a register at the east pins. The block's share of each
 period is therefore little more than its pin routing, and the chip must keep
 within the budgets above. In functional mode the reset and scan ports have
 40% of their clock's period, and in scan shift every port has 40% of the
-40 ns period each way.
+40 ns period each way. The timing mode ``scan_enable`` gives ``scan_en`` the
+same 16 ns against each clock, because it reaches the flops of both.
 
 The quality cut reads the quality bits of the segment words
 (``seg_*_data[28:25]``), so each of these 12 inputs has a port buffer and an
@@ -424,7 +425,7 @@ keeping a written value that lies within 0.001 ns of it
 
 The files below are in the folder of each level, with ``L`` for the level
 (``pt_tile`` or ``pt_top``), ``C`` for the corner (``slow``, ``typ`` or
-``fast``) and ``MODE`` for the mode (``func`` or ``scan``).
+``fast``) and ``MODE`` for the mode (``func``, ``scan`` or ``scan_enable``).
 
 ==========================  ============================  ============  ==========================
 File                        Made by                       Corner or     Read back by, against
@@ -470,7 +471,7 @@ File                        Made by                       Corner or     Read bac
                             ports, connected as the
                             grid stage connects them
                             (``flow/handoff.tcl``)
-``sdc/L_MODE.sdc``          ``write_sdc`` after           func, scan    OpenSTA on
+``sdc/L_MODE.sdc``          ``write_sdc`` after           each mode     OpenSTA on
                             reading                                     ``netlist/L.v``, read
                             ``constraints/L_MODE.sdc``                  without a warning
                             ``6_final.odb`` as the
@@ -486,8 +487,9 @@ resistance, as sign-off does. The kit gives the SRAMs no view at -40 C, so
 their fast view is the one at 1.32 V and -55 C. Both final netlists leave out
 the fill cells.
 
-The Liberty views are of the functional mode (``scan_en`` at 0). They are
-written without the port driver, port delays, loads and derates, because the
+The Liberty views are of the functional mode with ``scan_en`` left free, so
+that they carry its setup and hold for the ``scan_enable`` mode of the level
+above, in whose other modes the pin is constant. They are written without the port driver, port delays, loads and derates, because the
 level above supplies its own, and each clock pin carries its least and
 greatest insertion delay (``min_clock_tree_path`` and
 ``max_clock_tree_path``). The supplies ``VDD`` and ``VSS`` appear as input

@@ -1,25 +1,33 @@
 #!/bin/sh
 # Flat timing across the hierarchy \
 [ $# -eq 4 ] || { echo "usage: $0 TOP_NETLIST TILE_NETLIST TOP_PARASITICS_DIR TILE_PARASITICS_DIR" >&2; echo "flat_timing: FAIL, 4 arguments expected"; exit 2; }; \
-log=$(mktemp) || exit 1; \
+logs=$(mktemp -d) || exit 1; \
 failed=""; \
-for corner in slow fast; do \
-  case $corner in slow) spef=slow_1p08V_125C.spef ;; *) spef=fast_1p32V_m40C.spef ;; esac; \
-  { FLAT_CORNER=$corner FLAT_TOP=$1 FLAT_TILE=$2 FLAT_TOP_SPEF=$3/$spef FLAT_TILE_SPEF=$4/$spef \
-    sta -no_init -no_splash -threads 3 -exit "$0" 2>&1; echo "sta exited with $?"; } | tee "$log"; \
-  grep -q "^flat_timing $corner: PASS" "$log" && grep -q "^sta exited with 0" "$log" || failed="$failed $corner"; \
+for mode in func scan scan_enable; do \
+  for corner in slow fast; do \
+    case $corner in slow) spef=slow_1p08V_125C.spef ;; *) spef=fast_1p32V_m40C.spef ;; esac; \
+    { FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_TOP=$1 FLAT_TILE=$2 FLAT_TOP_SPEF=$3/$spef FLAT_TILE_SPEF=$4/$spef \
+      sta -no_init -no_splash -threads 3 -exit "$0" > "$logs/$mode.$corner" 2>&1; echo "sta exited with $?" >> "$logs/$mode.$corner"; } & \
+  done; \
+  wait; \
+  for corner in slow fast; do \
+    cat "$logs/$mode.$corner"; \
+    grep -q "^flat_timing $mode $corner: PASS" "$logs/$mode.$corner" && grep -q "^sta exited with 0" "$logs/$mode.$corner" || failed="$failed $mode/$corner"; \
+  done; \
 done; \
-rm -f "$log"; \
+rm -rf "$logs"; \
 if [ -n "$failed" ]; then echo "flat_timing: FAIL at$failed"; exit 1; fi; \
 echo "flat_timing: PASS"; \
 exit 0
 
-# OpenSTA stops at a Tcl error but still exits with 0, so each corner passes only where
-# its PASS line is printed. Each corner runs in its own session, because with several
-# corners loaded a generated clock's latency mixes them.
+# OpenSTA stops at a Tcl error but still exits with 0, so each mode and corner passes
+# only where its PASS line is printed. Each runs in its own session, because with several
+# corners loaded a generated clock's latency mixes them. The two corners of a mode run
+# side by side.
+set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 proc fail {message} {
-  puts "flat_timing $::corner: FAIL, $message"
+  puts "flat_timing $::mode $::corner: FAIL, $message"
   exit 1
 }
 
@@ -29,13 +37,13 @@ set top_netlist $::env(FLAT_TOP)
 set tile_netlist $::env(FLAT_TILE)
 set top_spef $::env(FLAT_TOP_SPEF)
 set tile_spef $::env(FLAT_TILE_SPEF)
-set sdc $root/constraints/pt_top_func.sdc
+set sdc $root/constraints/pt_top_$mode.sdc
 foreach file [list $top_netlist $tile_netlist $top_spef $tile_spef $sdc] {
   if {![file readable $file]} {
     fail "cannot read $file"
   }
 }
-puts "flat_timing $corner: $top_netlist with $tile_netlist"
+puts "flat_timing $mode $corner: $top_netlist with $tile_netlist"
 
 # Read the kit's cells and the SRAMs at this corner
 if {[catch {source $root/flow/kit.tcl} message]} {
@@ -179,10 +187,82 @@ foreach delay {max min} {
     -fields {slew cap fanout} -digits 3
 }
 
-# Judge against the specification's targets: setup slack at slow and hold slack at
-# fast, with positive slack asked for at the other corner
-set setup_floor [dict get {slow 0.20 fast 0.0} $corner]
-set hold_floor [dict get {slow 0.0 fast 0.05} $corner]
+# Delay of the scan enable from its port buffer's input to the scan enables of the flops
+# and clock gates, in the mode that leaves it free. Its other endpoints, behind the reset hold-off
+# and the SRAM enable gates, are also reached by other paths, so their arrivals are not
+# the enable tree's alone and are only counted.
+if {$mode eq "scan_enable"} {
+  set port [get_ports scan_en]
+  set pins [get_fanout -from $port -endpoints_only -flat]
+  if {[llength $pins] == 0} {
+    fail "the scan enable reaches no endpoint"
+  }
+  set buffers {}
+  foreach pin [get_pins -of_objects [get_nets [get_full_name $port]] -filter "direction == input"] {
+    if {![string match sg13g2_antenna* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend buffers $pin
+    }
+  }
+  if {[llength $buffers] != 1} {
+    fail "the scan enable port drives [llength $buffers] pins, one port buffer expected"
+  }
+  set port_min [get_property [lindex $buffers 0] arrival_min_rise]
+  set port_max [get_property [lindex $buffers 0] arrival_max_rise]
+  set least ""
+  set greatest ""
+  set counts [dict create]
+  foreach pin $pins {
+    dict incr counts [get_property $pin lib_pin_name]
+    if {[get_property $pin lib_pin_name] ne "SCE"} {
+      continue
+    }
+    foreach edge {rise fall} {
+      set early [expr {[get_property $pin arrival_min_$edge] - $port_min}]
+      set late [expr {[get_property $pin arrival_max_$edge] - $port_max}]
+      if {$least eq "" || $early < $least} {
+        set least $early
+        set least_pin [get_full_name $pin]
+      }
+      if {$greatest eq "" || $late > $greatest} {
+        set greatest $late
+        set greatest_pin [get_full_name $pin]
+      }
+    }
+  }
+  if {$least eq ""} {
+    fail "the scan enable reaches no SCE pin"
+  }
+  puts "scan_en reaches [llength $pins] endpoints ([join [lmap {name count} $counts {string cat "$count $name"}] {, }])"
+  puts [format "scan_en delay from the port buffer to SCE pins: least %.3f ns at %s, greatest %.3f ns at %s" \
+    $least $least_pin $greatest $greatest_pin]
+
+  # Worst setup and hold of the paths from the scan enable, over every path group
+  foreach delay {max min} check {setup hold} {
+    set slack ""
+    foreach path [find_timing_paths -from $port -path_delay $delay -group_path_count 1] {
+      set value [get_property $path slack]
+      if {$slack eq "" || $value < $slack} {
+        set slack $value
+        set endpoint [get_full_name [get_property $path endpoint]]
+      }
+    }
+    if {$slack eq ""} {
+      fail "no $check path from the scan enable"
+    }
+    puts [format "scan_en worst %s slack %.3f ns at %s" $check $slack $endpoint]
+    report_checks -from $port -path_delay $delay -format full_clock_expanded -fields {slew cap fanout} -digits 3
+  }
+}
+
+# Judge against the specification's targets in the functional mode: setup slack at slow
+# and hold slack at fast, with positive slack asked for at the other corner and in the
+# scan modes
+set setup_floor 0.0
+set hold_floor 0.0
+if {$mode eq "func"} {
+  set setup_floor [dict get {slow 0.20 fast 0.0} $corner]
+  set hold_floor [dict get {slow 0.0 fast 0.05} $corner]
+}
 set misses {}
 if {$setup < $setup_floor} {
   lappend misses [format "setup %.3f ns below %.2f ns" $setup $setup_floor]
@@ -191,9 +271,9 @@ if {$hold < $hold_floor} {
   lappend misses [format "hold %.3f ns below %.2f ns" $hold $hold_floor]
 }
 if {[llength $misses]} {
-  puts "flat_timing $corner: FAIL, [join $misses {, }]"
+  puts "flat_timing $mode $corner: FAIL, [join $misses {, }]"
   exit 1
 }
-puts [format "flat_timing %s: PASS, setup %.3f ns (at least %.2f), hold %.3f ns (at least %.2f)" \
-  $corner $setup $setup_floor $hold $hold_floor]
+puts [format "flat_timing %s %s: PASS, setup %.3f ns (at least %.2f), hold %.3f ns (at least %.2f)" \
+  $mode $corner $setup $setup_floor $hold $hold_floor]
 exit 0
