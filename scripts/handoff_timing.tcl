@@ -150,34 +150,47 @@ proc port_environment {clocks inputs outputs} {
 # Setup and hold at each input, and late and early clock to output at each output, for
 # each clock: the worst path, in ns, taken from its slack. With every port at time 0, a
 # setup figure is the period less the slack, and a hold figure the negative slack. An
-# input with paths in several groups, such as the scan enable with setup at the scan
-# enables and recovery at the reset hold-off, keeps the worst of them, as the view does.
+# input keeps the worst path to each clock over every path group, as the view does: the
+# scan enable has setup at the scan enables and recovery at the reset hold-off, and the
+# asynchronous group's worst path ends at one clock's registers only. An input whose
+# paths end at registers of several clocks is therefore searched again for each of
+# them. The paths of a search are read before the next one, which frees them.
+proc keep_worst {paths kind port} {
+  upvar worst worst
+  set reached {}
+  foreach path $paths {
+    set clock [get_property $path endpoint_clock]
+    set slack [get_property $path slack]
+    set period [get_property $clock period]
+    set value [dict get [dict create setup [expr {$period - $slack}] hold [expr {-$slack}] \
+      output_late [expr {$period - $slack}] output_early $slack] $kind]
+    set key [list $kind $port [get_name $clock]]
+    if {![dict exists $worst $key]
+        || ($kind eq "output_early" ? $value < [dict get $worst $key] : $value > [dict get $worst $key])} {
+      dict set worst $key $value
+    }
+    lappend reached [get_name $clock]
+  }
+  return [lsort -unique $reached]
+}
+
 proc port_figures {inputs outputs} {
   set worst [dict create]
   foreach port $inputs {
     foreach {kind delay} {setup max hold min} {
-      foreach path [find_timing_paths -from [get_ports $port] -path_delay $delay -group_path_count 1] {
-        set clock [get_property $path endpoint_clock]
-        set slack [get_property $path slack]
-        set value [expr {$kind eq "setup" ? [get_property $clock period] - $slack : -$slack}]
-        set key [list $kind $port [get_name $clock]]
-        if {![dict exists $worst $key] || $value > [dict get $worst $key]} {
-          dict set worst $key $value
+      set reached [keep_worst [find_timing_paths -from [get_ports $port] -path_delay $delay -group_path_count 1] \
+        $kind $port]
+      if {[llength $reached] > 1} {
+        foreach name $reached {
+          keep_worst [find_timing_paths -from [get_ports $port] -to [get_clocks $name] -path_delay $delay \
+            -group_path_count 1] $kind $port
         }
       }
     }
   }
   foreach port $outputs {
     foreach {kind delay} {output_late max output_early min} {
-      foreach path [find_timing_paths -to [get_ports $port] -path_delay $delay -group_path_count 1] {
-        set clock [get_property $path endpoint_clock]
-        set slack [get_property $path slack]
-        set value [expr {$kind eq "output_late" ? [get_property $clock period] - $slack : $slack}]
-        set key [list $kind $port [get_name $clock]]
-        if {![dict exists $worst $key] || ($kind eq "output_late" ? $value > [dict get $worst $key] : $value < [dict get $worst $key])} {
-          dict set worst $key $value
-        }
-      }
+      keep_worst [find_timing_paths -to [get_ports $port] -path_delay $delay -group_path_count 1] $kind $port
     }
   }
   set figures {}
