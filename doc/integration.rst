@@ -366,6 +366,24 @@ patterns at 40 ns through every chain, and each chain's output followed its
 input after as many cycles as the table gives. The tile's netlist alone
 passed in the same way through its four chains.
 
+Change ``scan_en`` only while both clocks run at the shift rate, between the
+last shift edge and the capture edge and back. Sign-off times this change in
+the mode ``scan_enable``, in which ``scan_en`` may change from 0 to 16 ns
+after the mean clock arrival at the block's registers, against each clock.
+Its buffer tree reaches the scan enables of 14,544 flip-flops and clock
+gates, 861 reset pins through the hold-off, 51 reset tree registers and 24
+SRAM enable pins. The table gives its delay from the port buffer to the scan
+enable pins and the worst slack of the paths from ``scan_en``, flat across the
+hierarchy (``scripts/flat_timing.tcl`` in the sign-off run of 9eee5ce).
+
+======  ==================  =============  =============
+Corner  Delay to the scan   Setup slack    Hold slack
+        enables
+======  ==================  =============  =============
+slow    1.226 to 8.928 ns   12.819 ns      1.306 ns
+fast    0.467 to 3.205 ns   19.951 ns      0.416 ns
+======  ==================  =============  =============
+
 Spare cells
 -----------
 
@@ -501,10 +519,11 @@ the clocks are given in the source constraints under ``constraints/``.
 
 The Liberty check times every port twice in the same surroundings, once on
 the view and once on the netlist with its SPEF, each corner in a session of
-its own. The surroundings are the functional clocks with their trees, every
-port at time 0 of each clock and 20 fF on each output, with no driver,
-derate or uncertainty. A setup figure is the period less the setup slack of
-the worst path from an input, a hold figure is the negative hold slack, and a
+its own. The surroundings are the functional clocks with their trees,
+``scan_en`` free, every port at time 0 of each clock and 20 fF on each
+output, with no driver, derate or uncertainty. A setup figure is the period
+less the setup or recovery slack of the worst path from an input to each
+clock's registers, a hold figure is the negative hold or removal slack, and a
 clock-to-output figure is the late or early arrival at an output. The check
 fails on a port or a figure that one side lacks, on a warning, and where
 setup, hold, late clock to output or the greatest insertion delay differs by

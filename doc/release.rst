@@ -431,3 +431,29 @@ Open items
   flops of spare group g0_18 at 3.486 ns; the next sink is at 3.547 ns.
 - The tree builder's delay chains at the top remain; thinning them there
   upset the top's balance.
+
+Sign-off after release 1.4
+--------------------------
+
+Sign-off now times the change of ``scan_en`` between shift and capture in a
+third timing mode, ``scan_enable``, at both levels and flat across the
+hierarchy, and the level views carry the setup and hold of ``scan_en``
+(*Specification*, section Clocks, resets and modes). The mode found nothing
+to repair, so the layout is unchanged. The size check takes the planned
+cells, 14,300 for the tile and 16,600 for the top.
+
+========================  ==========  =======================================================
+Run                       Commit      Result
+========================  ==========  =======================================================
+``make signoff``, fresh   9eee5ce     SIGNOFF OPEN at both levels, tile 27 passed and open
+checkout, empty                       drc, top 26 passed and open drc, lvs, levels and goals;
+``build/``, 128 min                   ``signoff steps: 1 failed`` (the flat clock report)
+``make handoff``,         0560083     both levels built and read back on the build of
+``make check-handoff``                9eee5ce; every bad case caught
+``make test``, fresh      9eee5ce     "ci: 6 passed, 0 failed", 311 s
+clone, empty ``HOME``
+========================  ==========  =======================================================
+
+The databases of this run equal those of a build of fb39c71, whose flow is
+release 1.4's, and its open items are those listed above. ``runs/scan_enable.rst`` gives the figures of the
+new mode.

@@ -20,8 +20,12 @@ that their DRC count is not given (``a13-J`` is the ECO and final stages of
 of 319002d. Rows ``s14-`` are the first build of release 1.4 with spares,
 before and after the top's second ECO round, and rows ``r14-`` its release
 runs, of f40191d (stopped in the top's ECO stage), c98abb7 (stopped at the
-top's route stage) and 34e87aa, whose tiles are the same (``spares.rst``). A dash
-marks a figure that the stage does not give or that the run did not keep.
+top's route stage) and 34e87aa, whose tiles are the same (``spares.rst``). Rows
+``se-`` time the change of ``scan_en`` (``scan_enable.rst``): ``se-build`` is
+the build of fb39c71 timed in the new mode from 9eee5ce, and ``se-release``
+the sign-off run of 9eee5ce. Their WNS and hold are those of the main mode,
+as in the other rows. A dash marks a figure that the stage does not give or
+that the run did not keep.
 
 ============  =======  ============  ======  ======  ======  ===============  ========  ===  =======  ========================
 Run           Level    Stage         WNS     TNS     Hold    GR / extr.       Overflow  DRC  Area     Record
@@ -94,4 +98,8 @@ r14-c98abb7   pt_tile  sign-off      +1.266  0       +0.079  --               0 
 r14-c98abb7   pt_top   detail route  +0.333  0       +0.225  +0.333 / --      0         --   433,798  ``spares.rst``
 r14-release   pt_tile  sign-off      +1.266  0       +0.079  --               0         0    297,850  ``spares.rst``
 r14-release   pt_top   sign-off      +0.441  0       +0.154  +0.333 / --      0         --   457,358  ``spares.rst``
+se-build      pt_tile  sign-off      +1.266  0       +0.079  --               0         --   297,850  ``scan_enable.rst``
+se-build      pt_top   sign-off      +0.441  0       +0.154  --               0         --   --       ``scan_enable.rst``
+se-release    pt_tile  sign-off      +1.266  0       +0.079  --               0         0    297,854  ``scan_enable.rst``
+se-release    pt_top   sign-off      +0.441  0       +0.154  --               0         0    457,358  ``scan_enable.rst``
 ============  =======  ============  ======  ======  ======  ===============  ========  ===  =======  ========================

@@ -10,7 +10,7 @@ pt_tile,period_ns,7.5
 pt_tile,power_mw,12.1276
 pt_tile,setup_slack_ns,1.26578
 pt_tile,synth_cells,14261
-pt_tile,timed_endpoints,10586
+pt_tile,timed_endpoints,18587
 pt_tile,wire_length_um,593626
 pt_top,bench_event_cycles,32
 pt_top,bench_traffic_from_ns,334432
@@ -18,15 +18,15 @@ pt_top,bench_traffic_to_ns,377333
 pt_top,cell_area_um2,457358
 pt_top,core_area_um2,3.67789e+06
 pt_top,die_area_um2,3.74397e+06
-pt_top,excepted_endpoints,332
-pt_top,exceptions,10
-pt_top,hold_slack_ns,0.15372
+pt_top,excepted_endpoints,9362
+pt_top,exceptions,14
+pt_top,hold_slack_ns,0.153701
 pt_top,max_delays_ns,47.5
 pt_top,period_ns,7.5
 pt_top,power_mw,100.739
 pt_top,setup_slack_ns,0.440523
 pt_top,synth_cells,16675
-pt_top,timed_endpoints,16818
+pt_top,timed_endpoints,29552
 pt_top,wire_length_um,2.13629e+06
 pt_top_quality_cut,bench_event_cycles,32
 pt_top_quality_cut,bench_traffic_from_ns,334432
